@@ -1,5 +1,5 @@
 # Cell-search engine top with eight hardened tiles
-include = ["signoff/cse_top.limits.toml", "signoff/cse_top.cover.toml"]
+include = ["signoff/cse_top.limits.toml", "signoff/cse_top.cover.toml", "signoff/cse_top.sources.toml"]
 design = "designs/cse_top.json"
 
 [files]
