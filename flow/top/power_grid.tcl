@@ -22,7 +22,11 @@ add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# Stacks from the rails to M7 keep three cuts a layer at a 78 nm pitch:
+# full-width stacks left 0.52 um M3 pads that the router could not clear
+# (24 to 35 M3 spacing violations against VSS, runs top-11 and top-12),
+# and V6 cuts 34 nm apart, the LEF's spacing, where the DRC deck wants 45.
+add_pdn_connect -grid top -layers {M2 M7} -max_columns 3 -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -28,7 +28,7 @@ TOP_OPENROAD := TOP_THREADS=$(TOP_THREADS) openroad -exit -no_init -threads $(TO
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv))
 TOP_TCL := flow/top/settings.tcl flow/common/libraries.tcl
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-ir top-check top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-ir top-check top-early
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -36,6 +36,7 @@ top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -88,9 +89,16 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl $(
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route.log
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_2_route.odb \
+# Timing ECO on the extracted routed top
+$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/common/extract.tcl $(TOP_ROUTE_TCL)
+	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_extract.log
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl $(TOP_ROUTE_TCL)
+	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_eco.log
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_3_eco.odb \
   flow/common/final.tcl $(TOP_ROUTE_TCL)
-	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
+	set -o pipefail; LEVEL=top FINAL_FROM=5_3_eco $(TOP_OPENROAD) flow/common/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 
 # GDS by the flow's own KLayout merge, with the routed tile's GDS
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def build/tile/6_final.gds

@@ -1,0 +1,75 @@
+# Timing ECO on the routed database: setup at SS and hold at FF on the
+# extracted parasitics, then an incremental route of the changed nets.
+# A routed database that meets both passes through unchanged.
+source flow/common/level.tcl
+load_stage $build/5_2_route.odb
+read_spef -corner ss $build/5_2_route.spef
+read_spef -corner ff $build/5_2_route.spef
+
+# Master, place and orientation of every cell
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: before, setup %.2f ps, hold %.2f ps" $setup_before $hold_before]
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts "eco: both met, no change"
+} else {
+  # Placement and masters ahead of the repair
+  set block [ord::get_db_block]
+  set before [cell_state]
+
+  remove_fillers
+  global_route -start_incremental
+
+  # scan_en is freed for the repair, as in the earlier stages.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set_dont_use [get_lib_cells $hold_cells]
+  detailed_placement
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Nets of new, resized or moved cells lose their wires and route again.
+  set after [cell_state]
+  set nets {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  puts "eco: $changed cells new, resized or moved; [llength $nets] nets route again"
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter [dict get {tile 64 top 5} $level] -verbose 1
+  check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
+
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+}
+write_db $build/5_3_eco.odb
