@@ -25,3 +25,4 @@ top-11,top,grt,-19.90,-48.68,4.18,0,,,"spine 72.36 um: tree with 188 hold buffer
 top-11,top,route,,,,0,24,,"detailed route: 12,721 violations after pass 1, 1,066 after pass 2, 24 after passes 5 and 6; stopped in pass 7 at 46.9 GB of the machine's 47"
 top-12,top,grt,-18.68,-33.98,4.05,0,,,"rebuild of top-11 from the re-routed tile (bit-identical): global route without overflow"
 top-12,top,route,,,,0,35,,"detailed route to pass 5: 35 M3 spacing violations against the rails' 0.52 um via-stack pads; rerouting their nets gave 57; stopped"
+tile-11,tile,mutants,,,,,,,"five surviving mutants simulated in all tiles over the bench runs, a 24-reset run and a full-scale case: port traces equal the real RTL's; bar 26 stays missed"

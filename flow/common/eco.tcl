@@ -26,6 +26,9 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   set before [cell_state]
 
   remove_fillers
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -start_incremental
 
   # scan_en is freed for the repair, as in the earlier stages.
@@ -63,9 +66,27 @@ if {$setup_before >= 0 && $hold_before >= 0} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  # Incremental global routing ended with GRT-0116 (congestion) in the
+  # ECO trial on top-12; the detailed router works from its guides.
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter [dict get {tile 64 top 5} $level] -verbose 1
+  # An untouched pin can lose its access point to the new cells and
+  # wires (DRT-1231 on scan-enable pins of the refiner, ECO trial on
+  # top-12). Every signal net then routes again on its guides.
+  set route_args [list -output_drc $build/reports/5_3_eco_drc.rpt \
+    -droute_end_iter [dict get {tile 64 top 5} $level] -verbose 1]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "eco: $message; every signal net routes again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args
+  }
   check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
 
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
