@@ -86,8 +86,11 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl $(
 	mkdir -p $(TOP_BUILD)/reports
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_grt.log
 
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(TOP_ROUTE_TCL)
-	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route.log
+$(TOP_BUILD)/5_2_route_drt.odb: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(TOP_ROUTE_TCL)
+	set -o pipefail; LEVEL=top ROUTE_STEP=first $(TOP_OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route.log
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route_drt.odb flow/common/detail_route.tcl $(TOP_ROUTE_TCL)
+	set -o pipefail; LEVEL=top ROUTE_STEP=finish $(TOP_OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route_finish.log
 
 # Timing ECO on the extracted routed top
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/common/extract.tcl $(TOP_ROUTE_TCL)
