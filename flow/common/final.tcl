@@ -4,6 +4,12 @@ source flow/common/level.tcl
 set stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_2_route"}]
 load_stage $build/$stage.odb
 
+# Supply stacks at the violations left by the top's ECO route
+if {[info exists ::env(FINAL_STACKS)] && [file exists $::env(FINAL_STACKS)]} {
+  source flow/common/supply_stacks.tcl
+  remove_supply_stacks $::env(FINAL_STACKS)
+}
+
 # Written ahead of the extraction, which drops the router's patches
 write_db $build/6_final.odb
 write_verilog $build/6_final.v

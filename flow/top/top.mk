@@ -89,7 +89,8 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl $(
 $(TOP_BUILD)/5_2_route_drt.odb: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top ROUTE_STEP=first $(TOP_OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route.log
 
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route_drt.odb flow/common/detail_route.tcl $(TOP_ROUTE_TCL)
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route_drt.odb flow/common/detail_route.tcl flow/common/supply_stacks.tcl \
+  $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top ROUTE_STEP=finish $(TOP_OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route_finish.log
 
 # Timing ECO on the extracted routed top
@@ -100,8 +101,8 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_eco.log
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_3_eco.odb \
-  flow/common/final.tcl $(TOP_ROUTE_TCL)
-	set -o pipefail; LEVEL=top FINAL_FROM=5_3_eco $(TOP_OPENROAD) flow/common/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
+  flow/common/final.tcl flow/common/supply_stacks.tcl $(TOP_ROUTE_TCL)
+	set -o pipefail; LEVEL=top FINAL_FROM=5_3_eco FINAL_STACKS=$(TOP_BUILD)/reports/5_3_eco_drc.rpt $(TOP_OPENROAD) flow/common/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 
 # GDS by the flow's own KLayout merge, with the routed tile's GDS
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def build/tile/6_final.gds
