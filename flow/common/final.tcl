@@ -1,14 +1,6 @@
 # Final database, netlist and DEF, then the report on extracted parasitics
 source flow/common/level.tcl
-# The top's final database comes from its timing ECO.
-set stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_2_route"}]
-load_stage $build/$stage.odb
-
-# Supply stacks at the violations left by the top's ECO route
-if {[info exists ::env(FINAL_STACKS)] && [file exists $::env(FINAL_STACKS)]} {
-  source flow/common/supply_stacks.tcl
-  remove_supply_stacks $::env(FINAL_STACKS)
-}
+load_stage $build/5_2_route.odb
 
 # Written ahead of the extraction, which drops the router's patches
 write_db $build/6_final.odb

@@ -93,16 +93,19 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route_drt.odb flow/common/detail_ro
   $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top ROUTE_STEP=finish $(TOP_OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route_finish.log
 
-# Timing ECO on the extracted routed top
+# Timing ECO on the extracted routed top. Not in the chain to the final
+# database: in run top-13 its route left 61 violations (30 shorts) after
+# the fallback that routes every signal net again, where the route it
+# started from had none that named a supply net.
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/common/extract.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_extract.log
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_eco.log
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_3_eco.odb \
-  flow/common/final.tcl flow/common/supply_stacks.tcl $(TOP_ROUTE_TCL)
-	set -o pipefail; LEVEL=top FINAL_FROM=5_3_eco FINAL_STACKS=$(TOP_BUILD)/reports/5_3_eco_drc.rpt $(TOP_OPENROAD) flow/common/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_2_route.odb \
+  flow/common/final.tcl $(TOP_ROUTE_TCL)
+	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 
 # GDS by the flow's own KLayout merge, with the routed tile's GDS
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def build/tile/6_final.gds
