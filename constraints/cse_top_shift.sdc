@@ -99,3 +99,10 @@ set_false_path -hold -from $report_entries -to [get_clocks fab_clk]
 # against one core period.
 set_max_delay -ignore_clock_latency 2943 -from [get_ports fab_rst_n] -to [get_pins u_fab_reset_to_core/capture*/D]
 
+# Reset pins at the D pins of their synchronizers and the core's reset register
+# All are scan flops, which take SI while scan_en is 1 in this mode, so the
+# pins' paths to these D pins capture nothing here; their hold check is cut.
+# The functional mode keeps the pins' bound.
+set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}] \
+  -to [get_pins {u_core_reset_sync/capture*/D rst_n*/D u_fab_reset_sync/capture*/D}]
+

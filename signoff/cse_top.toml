@@ -52,6 +52,24 @@ from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain and carried to the other side of each link FIFO"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_fab_reset_sync.settled"]
+modes = ["func"]
+reason = "each side's synchronized reset, carried to the other side of the links through a two-stage synchronizer (u_core_reset_to_fab, u_fab_reset_to_core)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx.read_gray", "u_link_rx.read_pointer[3]", "u_link_rx.write_gray", "u_link_rx.write_pointer[3]",
+        "u_link_tx.afc_read_gray[0]", "u_link_tx.afc_read_pointer[1]", "u_link_tx.afc_write_gray[0]", "u_link_tx.afc_write_pointer[1]",
+        "u_link_tx.report_read_gray[0]", "u_link_tx.report_read_pointer[1]", "u_link_tx.report_write_gray[0]", "u_link_tx.report_write_pointer[1]"]
+reason = "Gray-coded pointers of the three link FIFOs, each bit through a two-stage synchronizer; a Gray code's top bit is the pointer's top bit, which synthesis shares"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_rx.g_entry[*].stored", "u_link_tx.g_entry[*].report_stored", "u_link_tx.g_entry[*].afc_stored"]
+reason = "link FIFO words, written before the write pointer moves and read only where the synchronized write pointer shows them"
+
 [power]
 workload = "test=workload"
 from_ns = "power_start_ns"
