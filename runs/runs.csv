@@ -26,3 +26,7 @@ top-11,top,route,,,,0,24,,"detailed route: 12,721 violations after pass 1, 1,066
 top-12,top,grt,-18.68,-33.98,4.05,0,,,"rebuild of top-11 from the re-routed tile (bit-identical): global route without overflow"
 top-12,top,route,,,,0,35,,"detailed route to pass 5: 35 M3 spacing violations against the rails' 0.52 um via-stack pads; rerouting their nets gave 57; stopped"
 tile-11,tile,mutants,,,,,,,"five surviving mutants simulated in all tiles over the bench runs, a 24-reset run and a full-scale case: port traces equal the real RTL's; bar 26 stays missed"
+top-13,top,place,25.83,0,20.73,,,,"rail stacks of three cuts at 78 nm (M3 pads 0.196 um)"
+top-13,top,grt,9.62,0,3.68,0,,,"224 hold buffers at the tree; global route without overflow"
+top-13,top,route,28.49,0,-2.41,0,0,,"7 router violations after pass 5 on scan-enable nets at VSS stack pads; the six stacks removed; no router marker on a supply net; extracted in the flow"
+top-13,top,eco,,,,,61,,"64 hold buffers; DRT-1231 then every signal net rerouted: 61 violations (30 shorts) after five passes; not used"
