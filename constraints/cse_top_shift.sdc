@@ -106,3 +106,8 @@ set_max_delay -ignore_clock_latency 2943 -from [get_ports fab_rst_n] -to [get_pi
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}] \
   -to [get_pins {u_core_reset_sync/capture*/D rst_n*/D u_fab_reset_sync/capture*/D}]
 
+# With its hold cut, the core reset pin keeps a bound like the fabric
+# reset's: 2000 ps outside and one core period inside.
+set_max_delay -ignore_clock_latency 2943 -from [get_ports core_rst_n] \
+  -to [get_pins {u_core_reset_sync/capture*/D rst_n*/D}]
+

@@ -13,35 +13,54 @@ and everything visible at the ports in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-The design is **not signed off**. The tile is routed and has been through a
-whole `signoff run`: SIGNOFF OPEN, with every check passing except the
-mutant bar, which stays open (below). The top is placed on a spine with
-routing channels, has its clock tree and a global route with no overflow;
-its detailed route came down to 24 violations in six passes of the router (12,721 after the first) and was stopped in the seventh, when the router reached 46.9 GB of the machine's 47 (top-11). Its detailed route with fewer threads, its GDS and its whole sign-off run are the next work.
+The design is **not signed off**. Both levels are routed to GDS from
+`make` and have been through a whole `signoff run`:
+
+* `cse_tile`: SIGNOFF OPEN. Every check passes except the mutant bar (25
+  of 30 caught against 26), which stays open (below).
+* `cse_top`: routed on M1-M7 with no router violation, DRC 0, LVS pass,
+  IR drop 1.08%, setup +28.5 ps. The first whole run gave SIGNOFF FAIL on
+  crossings, slack, clocks, equiv, rtl and a stale pending row. The
+  crossings have since been listed and the reset pins' shift-mode hold
+  cut (both shown passing by `--only` runs); the rest are open and listed
+  in `signoff/pending`: hold -2.4 ps at FF on three paths, port skew 69.5
+  ps against 47.2, clock slew 180 ps against 60 on 36 clock pins, and the
+  comparison of the layout with the RTL (below). The `levels` check stays
+  open while the tile is OPEN.
+
 The RTL is frozen (below).
 
 Figures come from the runs named (records in `runs/`, the table in
-`runs/runs.csv`). The tile's figures come from the tree of commit 7e9f983 and its run `signoff run signoff/cse_tile.toml` (SIGNOFF OPEN, mutants open); the top's from runs top-10 and top-11 on the tree of commit 5194f82.
+`runs/runs.csv`). The tile's figures come from the tree of commit 7e9f983
+and its run `signoff run signoff/cse_tile.toml` (SIGNOFF OPEN, mutants
+open); its database was rebuilt bit for bit by run top-12. The top's come
+from run top-13 and its first whole `signoff run signoff/cse_top.toml` on
+the tree of commit 7257325; the `--only crossings` and `--only timing`
+runs, flat timing, the own checks and power ratios on routed parasitics
+on the tree of commit c28bbaf.
+
+![Routed engine top, 285.7 x 293.8 um: eight tiles, the spine with five SRAMs](doc/images/cse_top.png)
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock 1.06 GHz, setup at SS | slack >= 0 | tile +12.1 ps routed (signoff); top -19.9 ps at global route (TNS -48.7 ps) | tile-10, top-11 |
-| hold at FF | slack >= 0 | tile +2.9 ps routed (signoff); top +4.2 ps at global route | tile-10, top-11 |
-| shift mode 200 MHz | slack >= 0 | tile +2,427 ps setup, +2.9 ps hold (signoff) | tile-10 |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | tile +12.1 ps; top +28.5 ps; flat across both levels +12.1 ps | tile-10, top-13, `make check-flat-timing` |
+| hold at FF | slack >= 0 | tile +2.9 ps; top -2.4 ps (3 of 15,229 endpoints, open); flat -2.4 ps on the same three paths, tile paths not worse | tile-10, top-13 |
+| shift mode 200 MHz | slack >= 0 | tile +2,427 ps setup, +2.9 ps hold; top +374 ps setup, hold as in func (-2.4 ps) after the reset pins' cut | tile-10, top-13 |
+| clocks | skew, slew at most 60 ps | tile pass; top port skew 69.5 ps (limit 47.2), slew 180 ps on 36 pins (open) | tile-10, top-13 |
 | tile cells (LANES = 5) | about 26,000 | 31,078 at synthesis, 33,723 placed and routed (with 2,080 hold buffers) | tile-10 |
-| top's own cells | about 16,000 | about 32,800 at synthesis (open: twice the plan) | top-01, top-11 |
+| top's own cells | about 16,000 | 32,441 at synthesis, 38,103 placed (open: twice the plan); 262,640 cells in all levels | top-13 |
 | tile utilization | 62% at the start | 62% scan netlist, 67.9% routed | tile-10 |
 | throughput | <= 138 core cycles per position | 116 | bench `+test=workload` |
-| combiner and AFC results against the model | bit for bit | all 12 runs pass on RTL; gate simulation of the tile passes (signoff) | bench, tile-10 |
-| broadcast latency | equal in all tiles, <= 7 cycles | 7 in all eight tiles | `make check-broadcast` |
-| clock gating | >= 90% of flops | tile 98.3%, top 95.8%, engine 97.9% | `make check-gating` (routed tile, placed top) |
-| SLVT share | <= 28% of cells | tile 0.9%, top 9.0%, engine 1.8% | `make check-slvt` (routed tile, placed top) |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.119% (signoff); top estimate at placement VDD 0.88%, VSS 1.27% | tile-10, top-07 |
-| idle and partial-load power | <= 15%, <= 30% of full load | estimates on placed netlists: idle 2.7%, partial 16.1% (69.1 mW full load) | `make check-power` |
+| combiner and AFC results against the model | bit for bit | all 12 runs pass on RTL; gate simulation passes at both levels (24 of 24) | bench, tile-10, top-13 |
+| broadcast latency | equal in all tiles, <= 7 cycles | 7 in all eight tiles | `make check-broadcast` (routed) |
+| clock gating | >= 90% of flops | tile 98.3%, top 95.8%, engine 97.9% | `make check-gating` (routed) |
+| SLVT share | <= 28% of cells | tile 0.9%, top 8.3%, engine 1.8% | `make check-slvt` (routed) |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.119%, top 1.08% (7.55 mV, fed at the M9 bump points) | tile-10, top-13 |
+| idle and partial-load power | <= 15%, <= 30% of full load | POWER_PLACEHOLDER | `make check-power POWER_STAGE=routed` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 99.6% / 98.6% | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | tile 25 of 30 (open), 17 of 20; top 26 of 30, 17 of 20 | signoff mutants |
-| scan shift through every chain | all chains | tile: 8 chains, 4,722 flops pass on the routed netlist; engine: 17 chains, 44,880 flops pass on the placed top with the routed tile | `make check-scan` |
-| routing, DRC, LVS | clean | tile: 0 router violations, DRC 0, LVS pass; top: global route without overflow, detailed route not finished | tile-10, top-11 |
+| mutants | 26 of 30, 14 of 20 control | tile 25 of 30 (open), 17 of 20; top 26 of 30, 17 of 20 | signoff mutants, tile-11 |
+| scan shift through every chain | all chains | tile: 8 chains, 4,722 flops; engine: 17 chains, 44,880 flops; both on the routed netlists | `make check-scan` |
+| routing, DRC, LVS | clean | tile: 0 router violations, DRC 0, LVS pass; top: 0 router violations, DRC 0 (174 of 870 windows), LVS pass | tile-10, top-13 |
 
 `LANES` is 5. Synthesis gives 31,078 cells a tile at five lanes and about
 27,500 at four (one lane costs about 3,560 cells, tile-05). Four lanes would
@@ -61,21 +80,33 @@ from a report, the review or a failing test.
 
 Each is also in `signoff/pending` with its figure where sign-off judges it.
 
-* The top's detailed route, GDS and whole sign-off run, and with them flat
-  timing across the levels and power on routed parasitics. The spine first
-  overflowed global routing by 16,000 gcell edges beside the SRAMs (top-10);
-  with 12 um channels above and below the SRAMs it routes globally with no
-  overflow (top-11).
-* Tile mutants: 25 of 30 caught against 26. The five survivors change no
-  port behaviour that an input reaches (signoff/pending).
-* The top has twice its planned cells (the candidate buffers and the refiner
-  are the bulk), and its clock tree adds about 150 delay buffers to meet the
-  tiles' 356 ps insertion delay. The clock port drives a 36 fF wire (124 ps
-  slew at SS).
+* Top hold: -2.4 ps at FF on three paths (a scan input in the history
+  unit, an SRAM address pin, a candidate FIFO word). The routed top's
+  extraction took hold from +3.7 ps at global routing to -2.4 ps. The ECO
+  stage (`make top-eco`) repaired it with 64 hold buffers, but its route
+  stopped on DRT-1231 and, routing every net again, left 61 violations
+  (top-13), so the final database comes from the route.
+* Top clocks: port skew 69.5 ps at SS against 47.2 ps (8 of 16 port
+  registers), and 180 ps clock slew at TT on 36 pins that the tree builder
+  hung on a long branch net (clknet_1_0_0_core_clk_regs) instead of a leaf.
+* Top comparison with the RTL: `rtl` finds 2,713 of 6,984 registers'
+  next states different, with 147 RTL and 176 layout registers without a
+  partner (registers named after module outputs, and pointer bits that
+  synthesis re-encodes); `equiv` finds the layout equal to the
+  synthesized netlist except for the tiles' scan_in pins, and the
+  gate-level bench passes. Keeping the flops' names through synthesis is
+  the next step.
+* Tile mutants: 25 of 30 caught against 26. The five survivors leave the
+  ports' traces unchanged in simulation (tile-11).
+* The top has twice its planned cells (the candidate buffers and the
+  refiner are the bulk), and its clock tree adds about 150 delay buffers
+  to meet the tiles' 356 ps insertion delay.
 * The tile needed 2,080 hold buffers, mostly on scan inputs, to keep a 6 ps
-  hold margin for flat timing (tile-08).
-* The power ratios are estimates from placed netlists; the figures on
-  routed parasitics wait for the routed top.
+  hold margin for flat timing (tile-08). Flat timing found no tile path
+  worse than alone.
+* The top's rail stacks beside six scan-enable wires were removed to clear
+  the router's last violations (top-13); the rails keep the stacks 5.4 um
+  away.
 
 ## Layout of the repository
 
@@ -107,7 +138,8 @@ make ci               # the test command: cases, model tests, reset run, sign-of
 make signoff          # every level to GDS, the whole sign-off of each level and the own checks
 make tile-gds         # the tile from synthesis to GDS (build/tile/)
 make tile-abstract    # LEF and Liberty views of the tile, one corner a session
-make top-cts          # the top through its clock tree (build/top/)
+make top-gds          # the top from synthesis to GDS, with the tile (build/top/)
+make top-eco          # timing ECO on the routed top (not in the chain to GDS)
 make checks           # scan shift, gating and SLVT shares, broadcast latency, flat timing
 make check-power      # idle, partial and full-load power (POWER_STAGE=routed for sign-off's files)
 make cases            # regenerate the test cases from the model
