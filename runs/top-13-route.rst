@@ -40,3 +40,31 @@ endpoints below the 5 ps margin), took 397 cells' 804 nets off and routed
 them; the router stopped on DRT-1231 (an untouched SE pin without an
 access point) in its third pass, and the stage routed every signal net
 again on its guides.
+
+The final database is the route's (+28.49 ps setup, -2.41 ps hold on the
+flow's extraction). Sign-off, ``signoff run signoff/cse_top.toml -j 12
+--record`` on the tree of commit fdbfd86 (excerpt)::
+
+    OPEN  slack        34 of 36 items passed
+    OPEN  clocks       12 of 16 items passed
+    OPEN  equiv        5 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  rtl          4 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF OPEN cse_top (not signed off): 24 passed; open: equiv, rtl, slack, clocks, levels
+
+The first whole run, on the tree of commit 7257325, gave SIGNOFF FAIL: no
+[[crossing]] entries for the links, the reset pins' shift-mode hold to
+their synchronizers (-92 ps), and a pending row that no longer failed.
+
+Flat timing (``make check-flat-timing``, both final netlists, each level's
+SPEF at every tile, propagated clocks)::
+
+    mode   corner check    WNS ps     TNS ps  failing  into tile out of tile
+    func   SS     setup      12.1        0.0        0      148.0       134.6
+    func   FF     hold       -2.4       -5.7        3       39.1         2.4
+    shift  SS     setup     374.4        0.0        0     1830.7      2131.1
+    shift  FF     hold       -2.4       -5.7        3       52.8        12.6

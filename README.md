@@ -18,15 +18,14 @@ The design is **not signed off**. Both levels are routed to GDS from
 
 * `cse_tile`: SIGNOFF OPEN. Every check passes except the mutant bar (25
   of 30 caught against 26), which stays open (below).
-* `cse_top`: routed on M1-M7 with no router violation, DRC 0, LVS pass,
-  IR drop 1.08%, setup +28.5 ps. The first whole run gave SIGNOFF FAIL on
-  crossings, slack, clocks, equiv, rtl and a stale pending row. The
-  crossings have since been listed and the reset pins' shift-mode hold
-  cut (both shown passing by `--only` runs); the rest are open and listed
-  in `signoff/pending`: hold -2.4 ps at FF on three paths, port skew 69.5
-  ps against 47.2, clock slew 180 ps against 60 on 36 clock pins, and the
-  comparison of the layout with the RTL (below). The `levels` check stays
-  open while the tile is OPEN.
+* `cse_top`: SIGNOFF OPEN. Routed on M1-M7 with no router violation,
+  DRC 0, LVS pass, IR drop 1.08%, setup +28.5 ps; open and listed in
+  `signoff/pending`: hold -2.4 ps at FF on three paths, port skew 69.5 ps
+  against 47.2, clock slew 180 ps against 60 on 36 clock pins, the
+  comparison of the layout with the RTL (`rtl`, and `equiv` on the tiles'
+  scan inputs), and `levels` while the tile is OPEN. The first whole run
+  (SIGNOFF FAIL) also missed crossings and the reset pins' shift-mode
+  hold; both are mended.
 
 The RTL is frozen (below).
 
@@ -34,10 +33,9 @@ Figures come from the runs named (records in `runs/`, the table in
 `runs/runs.csv`). The tile's figures come from the tree of commit 7e9f983
 and its run `signoff run signoff/cse_tile.toml` (SIGNOFF OPEN, mutants
 open); its database was rebuilt bit for bit by run top-12. The top's come
-from run top-13 and its first whole `signoff run signoff/cse_top.toml` on
-the tree of commit 7257325; the `--only crossings` and `--only timing`
-runs, flat timing, the own checks and power ratios on routed parasitics
-on the tree of commit c28bbaf.
+from run top-13 and its whole `signoff run signoff/cse_top.toml` (SIGNOFF
+OPEN) on the tree of commit fdbfd86; flat timing and the own checks on the
+routed netlists ran on the tree of commit c28bbaf (the same layout).
 
 ![Routed engine top, 285.7 x 293.8 um: eight tiles, the spine with five SRAMs](doc/images/cse_top.png)
 
@@ -45,7 +43,7 @@ on the tree of commit c28bbaf.
 |---|---|---|---|
 | core clock 1.06 GHz, setup at SS | slack >= 0 | tile +12.1 ps; top +28.5 ps; flat across both levels +12.1 ps | tile-10, top-13, `make check-flat-timing` |
 | hold at FF | slack >= 0 | tile +2.9 ps; top -2.4 ps (3 of 15,229 endpoints, open); flat -2.4 ps on the same three paths, tile paths not worse | tile-10, top-13 |
-| shift mode 200 MHz | slack >= 0 | tile +2,427 ps setup, +2.9 ps hold; top +374 ps setup, hold as in func (-2.4 ps) after the reset pins' cut | tile-10, top-13 |
+| shift mode 200 MHz | slack >= 0 | tile +2,427 ps setup, +2.9 ps hold; top +223 ps setup, hold -2.4 ps on the functional paths | tile-10, top-13 |
 | clocks | skew, slew at most 60 ps | tile pass; top port skew 69.5 ps (limit 47.2), slew 180 ps on 36 pins (open) | tile-10, top-13 |
 | tile cells (LANES = 5) | about 26,000 | 31,078 at synthesis, 33,723 placed and routed (with 2,080 hold buffers) | tile-10 |
 | top's own cells | about 16,000 | 32,441 at synthesis, 38,103 placed (open: twice the plan); 262,640 cells in all levels | top-13 |
@@ -56,7 +54,7 @@ on the tree of commit c28bbaf.
 | clock gating | >= 90% of flops | tile 98.3%, top 95.8%, engine 97.9% | `make check-gating` (routed) |
 | SLVT share | <= 28% of cells | tile 0.9%, top 8.3%, engine 1.8% | `make check-slvt` (routed) |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.119%, top 1.08% (7.55 mV, fed at the M9 bump points) | tile-10, top-13 |
-| idle and partial-load power | <= 15%, <= 30% of full load | POWER_PLACEHOLDER | `make check-power POWER_STAGE=routed` |
+| idle and partial-load power | <= 15%, <= 30% of full load | estimates on placed netlists: idle 2.7%, partial 16.1% (69.1 mW full load); on routed parasitics the check stopped on its input check (open, below) | `make check-power` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 99.6% / 98.6% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | tile 25 of 30 (open), 17 of 20; top 26 of 30, 17 of 20 | signoff mutants, tile-11 |
 | scan shift through every chain | all chains | tile: 8 chains, 4,722 flops; engine: 17 chains, 44,880 flops; both on the routed netlists | `make check-scan` |
@@ -104,6 +102,11 @@ Each is also in `signoff/pending` with its figure where sign-off judges it.
 * The tile needed 2,080 hold buffers, mostly on scan inputs, to keep a 6 ps
   hold margin for flat timing (tile-08). Flat timing found no tile path
   worse than alone.
+* Power ratios on routed parasitics: `make check-power POWER_STAGE=routed`
+  stopped on its own input check, since the clock tree's dummy loads
+  (clkload*) have outputs with no net, hence no activity (2,394 pins) and
+  no parasitics; its list of unloaded drivers does not name them yet. The
+  ratios stand as the placed estimate.
 * The top's rail stacks beside six scan-enable wires were removed to clear
   the router's last violations (top-13); the rails keep the stacks 5.4 um
   away.
