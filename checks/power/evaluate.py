@@ -13,8 +13,11 @@ WINDOW_CYCLES = 50000
 # and the tap cells, which have no Liberty view and no pins.
 ALLOWED_WARNINGS = {"1212", "198"}
 
-# Drivers that may lack parasitics: SRAM outputs that nothing reads, and tie cells
-UNLOADED_DRIVERS = [re.compile(r"/u_mem/rd_out\[\d+\]$"), re.compile(r"/_\d+_/[LH]$")]
+# Drivers that may lack parasitics, and pins that may lack activity: SRAM
+# outputs that nothing reads, tie cells, and the clock tree's dummy loads,
+# whose outputs have no net
+UNLOADED_DRIVERS = [re.compile(r"/u_mem/rd_out\[\d+\]$"), re.compile(r"/_\d+_/[LH]$"),
+                    re.compile(r"(^|/)clkload\d+/Y$")]
 
 
 class Unread(Exception):
@@ -59,7 +62,13 @@ def read_sta_log(text):
         raise Unread("STA: no activity annotation report")
     unannotated = int(match.group(1))
     if unannotated:
-        raise Unread(f"STA: {unannotated} pins without activity from the SAIF")
+        match = re.search(r"Unannotated pins:\n((?: .*\n)*)", text)
+        pins = [line.strip() for line in match.group(1).splitlines() if line.strip()] if match else []
+        if len(pins) != unannotated:
+            raise Unread(f"STA: {unannotated} pins without activity from the SAIF, {len(pins)} listed")
+        missing = [name for name in pins if not any(pattern.search(name) for pattern in UNLOADED_DRIVERS)]
+        if missing:
+            raise Unread(f"STA: {len(missing)} pins without activity from the SAIF, first {missing[0]}")
 
     match = re.search(r"Found (\d+) unannotated drivers\.\n((?: .*\n)*)", text)
     if not match:

@@ -28,7 +28,7 @@ report_parasitic_annotation -report_unannotated
 
 # Activity
 read_saif -scope $::env(POWER_SAIF_SCOPE) $::env(POWER_SAIF)
-report_activity_annotation
+report_activity_annotation -report_unannotated
 
 # Power
 report_power -digits 6
