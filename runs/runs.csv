@@ -30,3 +30,4 @@ top-13,top,place,25.83,0,20.73,,,,"rail stacks of three cuts at 78 nm (M3 pads 0
 top-13,top,grt,9.62,0,3.68,0,,,"224 hold buffers at the tree; global route without overflow"
 top-13,top,route,28.49,0,-2.41,0,0,,"7 router violations after pass 5 on scan-enable nets at VSS stack pads; the six stacks removed; no router marker on a supply net; extracted in the flow"
 top-13,top,eco,,,,,61,,"64 hold buffers; DRT-1231 then every signal net rerouted: 61 violations (30 shorts) after five passes; not used"
+top-13,top,signoff,28.49,0,-2.41,,0,83931.3,"signoff run: SIGNOFF OPEN, 24 checks pass; open slack (hold), clocks (port skew 69.5 ps, slew 180 ps), equiv and rtl (register partners), levels; IR 1.08%, LVS pass, 0 router violations"
