@@ -35,7 +35,8 @@ and its run `signoff run signoff/cse_tile.toml` (SIGNOFF OPEN, mutants
 open); its database was rebuilt bit for bit by run top-12. The top's come
 from run top-13 and its whole `signoff run signoff/cse_top.toml` (SIGNOFF
 OPEN) on the tree of commit fdbfd86; flat timing and the own checks on the
-routed netlists ran on the tree of commit c28bbaf (the same layout).
+routed netlists ran on the tree of commit c28bbaf (the same layout), the
+power ratios on the tree of commit 889c953.
 
 ![Routed engine top, 285.7 x 293.8 um: eight tiles, the spine with five SRAMs](doc/images/cse_top.png)
 
@@ -54,7 +55,7 @@ routed netlists ran on the tree of commit c28bbaf (the same layout).
 | clock gating | >= 90% of flops | tile 98.3%, top 95.8%, engine 97.9% | `make check-gating` (routed) |
 | SLVT share | <= 28% of cells | tile 0.9%, top 8.3%, engine 1.8% | `make check-slvt` (routed) |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.119%, top 1.08% (7.55 mV, fed at the M9 bump points) | tile-10, top-13 |
-| idle and partial-load power | <= 15%, <= 30% of full load | estimates on placed netlists: idle 2.7%, partial 16.1% (69.1 mW full load); on routed parasitics the check stopped on its input check (open, below) | `make check-power` |
+| idle and partial-load power | <= 15%, <= 30% of full load | idle 6.4%, partial 20.1% of 91.6 mW full load (standard cells at TT, routed netlists and parasitics from sign-off, 46,000-cycle windows) | `make check-power POWER_STAGE=routed` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 99.6% / 98.6% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | tile 25 of 30 (open), 17 of 20; top 26 of 30, 17 of 20 | signoff mutants, tile-11 |
 | scan shift through every chain | all chains | tile: 8 chains, 4,722 flops; engine: 17 chains, 44,880 flops; both on the routed netlists | `make check-scan` |
@@ -102,11 +103,6 @@ Each is also in `signoff/pending` with its figure where sign-off judges it.
 * The tile needed 2,080 hold buffers, mostly on scan inputs, to keep a 6 ps
   hold margin for flat timing (tile-08). Flat timing found no tile path
   worse than alone.
-* Power ratios on routed parasitics: `make check-power POWER_STAGE=routed`
-  stopped on its own input check, since the clock tree's dummy loads
-  (clkload*) have outputs with no net, hence no activity (2,394 pins) and
-  no parasitics; its list of unloaded drivers does not name them yet. The
-  ratios stand as the placed estimate.
 * The top's rail stacks beside six scan-enable wires were removed to clear
   the router's last violations (top-13); the rails keep the stacks 5.4 um
   away.
