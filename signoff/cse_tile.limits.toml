@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.060]
+
+# Outline at the specification's 62% starting utilization of the scan netlist
+[[goal]]
+figure = "die_area_um2"
+max = 7500

@@ -59,3 +59,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_position_cycles"
 max = 138
+
+# Outline from the tile outlines, channels of at most 10 um and the SRAM spine
+[[goal]]
+figure = "die_area_um2"
+max = 84000
