@@ -30,6 +30,7 @@
     "top": "cse_tb",
     "files": [
       "rtl/common/cse_reset_sync.sv",
+      "rtl/common/cse_scan_lockup.sv",
       "rtl/common/cse_sram_256x32.sv",
       "rtl/common/cse_sram_256x64.sv",
       "rtl/common/cse_sync.sv",

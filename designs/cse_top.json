@@ -5,6 +5,7 @@
     "rtl/common/cse_tables_pkg.sv",
     "rtl/common/cse_clock_gate.sv",
     "rtl/common/cse_reset_sync.sv",
+    "rtl/common/cse_scan_lockup.sv",
     "rtl/common/cse_sram_256x32.sv",
     "rtl/common/cse_sram_256x64.sv",
     "rtl/common/cse_sync.sv",

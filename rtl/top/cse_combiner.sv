@@ -155,7 +155,7 @@ module cse_combiner
   logic        decide_clk;
   logic        store_valid;
   logic [7:0]  store_bin;
-  logic [63:0] store_entry;
+  logic [62:0] store_entry;
   logic        store_clk;
   logic        update_busy;
   // Bits 39:32 of a current entry are always 0
@@ -239,7 +239,7 @@ module cse_combiner
 
   always_ff @(posedge store_clk) begin
     store_bin <= decide_bin;
-    store_entry <= {1'b1, decide_cell, 8'd0, decide_energy};
+    store_entry <= {decide_cell, 8'd0, decide_energy};
   end
 
   // Sweep: bin s is read in the first cycle of slot s and written in the
@@ -421,7 +421,7 @@ module cse_combiner
       current_enable = 1'b1;
       current_write = 1'b1;
       current_address = store_bin;
-      current_data = store_entry;
+      current_data = {1'b1, store_entry};
     end else begin
       current_enable = lookup_valid;
     end

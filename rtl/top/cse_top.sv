@@ -103,9 +103,9 @@ module cse_top
   logic [7:0]   cand_valid;
   logic [511:0] cand_data;
   logic [7:0]   cand_ready;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  tile_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0]  tile_scan_lockup;
+  logic [15:0]  chain_end;
 
   // Candidates and results
   logic         arb_hold;
@@ -329,7 +329,7 @@ module cse_top
     .cand_data    (cand_data[127:64]),
     .cand_ready   (cand_ready[1]),
     .scan_en      (scan_en),
-    .scan_in      (tile_scan_out[7:0]),
+    .scan_in      (tile_scan_lockup[7:0]),
     .scan_out     (tile_scan_out[15:8])
   );
 
@@ -353,7 +353,7 @@ module cse_top
     .cand_data    (cand_data[191:128]),
     .cand_ready   (cand_ready[2]),
     .scan_en      (scan_en),
-    .scan_in      (tile_scan_out[15:8]),
+    .scan_in      (tile_scan_lockup[15:8]),
     .scan_out     (tile_scan_out[23:16])
   );
 
@@ -377,7 +377,7 @@ module cse_top
     .cand_data    (cand_data[255:192]),
     .cand_ready   (cand_ready[3]),
     .scan_en      (scan_en),
-    .scan_in      (tile_scan_out[23:16]),
+    .scan_in      (tile_scan_lockup[23:16]),
     .scan_out     (tile_scan_out[31:24])
   );
 
@@ -425,7 +425,7 @@ module cse_top
     .cand_data    (cand_data[383:320]),
     .cand_ready   (cand_ready[5]),
     .scan_en      (scan_en),
-    .scan_in      (tile_scan_out[39:32]),
+    .scan_in      (tile_scan_lockup[39:32]),
     .scan_out     (tile_scan_out[47:40])
   );
 
@@ -449,7 +449,7 @@ module cse_top
     .cand_data    (cand_data[447:384]),
     .cand_ready   (cand_ready[6]),
     .scan_en      (scan_en),
-    .scan_in      (tile_scan_out[47:40]),
+    .scan_in      (tile_scan_lockup[47:40]),
     .scan_out     (tile_scan_out[55:48])
   );
 
@@ -473,7 +473,7 @@ module cse_top
     .cand_data    (cand_data[511:448]),
     .cand_ready   (cand_ready[7]),
     .scan_en      (scan_en),
-    .scan_in      (tile_scan_out[55:48]),
+    .scan_in      (tile_scan_lockup[55:48]),
     .scan_out     (tile_scan_out[63:56])
   );
 
@@ -552,7 +552,29 @@ module cse_top
     .afc_data          (afc_data)
   );
 
-  // The flow stitches the top's own chains and the row ends
-  assign scan_out = '0;
+  // Scan lockup latches
+  // Each tile's chain leaves through a latch that is open while core_clk is
+  // low, so the next tile, or the top's own flops after a row's last tile,
+  // may be clocked later than the tile without a hold race. The flow stitches
+  // the top's own flops in between the row ends and scan_out, and the fabric
+  // flops from scan_in[16] to scan_out[16].
+  for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_scan
+    cse_scan_lockup u_scan_lockup (
+      .clk (core_clk),
+      .d   (tile_scan_out[bit_index]),
+      .q   (tile_scan_lockup[bit_index])
+    );
+  end
+
+  // Scan outputs
+  // Each core chain ends in a register of its own, placed beside the
+  // scan_out pins on one clock leaf so that the port registers are clocked
+  // together. The flow stitches the top's own flops in ahead of it.
+  always_ff @(posedge core_clk) begin
+    chain_end <= {tile_scan_lockup[63:56], tile_scan_lockup[31:24]};
+  end
+
+  assign scan_out[15:0] = chain_end;
+  assign scan_out[16]   = 1'b0;
 
 endmodule

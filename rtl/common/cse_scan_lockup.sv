@@ -1,0 +1,14 @@
+// Scan lockup latch wrapper around the kit's low-transparent latch
+module cse_scan_lockup (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  DLLx1_ASAP7_75t_L u_latch (
+    .CLK (clk),
+    .D   (d),
+    .Q   (q)
+  );
+
+endmodule
