@@ -37,14 +37,14 @@ output_ns = [0.0, 0.377]
 
 [[allow]]
 what = "latch"
-names = ["*_scan_lockup_*"]
-reason = "lockup latches between tiles on each scan chain, open while the clock is low"
+names = ["*u_scan_lockup*"]
+reason = "scan lockup latches after each tile on every core chain, open while the clock is low"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and lockup latches are inserted and stitched after synthesis; the RTL ties scan_out low"
+reason = "scan flops are swapped in and the top's own flops stitched into the chains after synthesis; the RTL carries the tiles' chains, their lockup latches and the chain end registers, and ties scan_out[16] low"
 
 [[crossing]]
 scheme = "reset"

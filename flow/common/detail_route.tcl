@@ -1,6 +1,5 @@
 # Detailed routing, antenna repair and fill
 source flow/common/level.tcl
-source flow/common/supply_stacks.tcl
 
 # ROUTE_STEP splits the top's route in two sessions: "first" writes the
 # database after the first passes, "finish" goes on from it.
@@ -40,11 +39,12 @@ if {$step eq "first"} {
   exit
 }
 
+# The finishing session goes on while the first left violations, for at
+# most two more rounds of the router.
 if {$step eq "finish"} {
-  remove_supply_stacks $drc_report
-  # The bare checker also marks wires at its own tiles' edges.
-  drt::check_drc -output_file $build/reports/5_route_check.rpt
-  puts "Router check after the stacks' removal: [drc_violations $build/reports/5_route_check.rpt] markers"
+  for {set round 0} {$round < 2 && [drc_violations $drc_report] > 0} {incr round} {
+    route_pass
+  }
 }
 
 # A repaired antenna changes the net, so each round routes again.

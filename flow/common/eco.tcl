@@ -38,19 +38,37 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin -verbose
   set_dont_use [get_lib_cells $hold_cells]
+
+  # Only new and resized cells move: the others are locked while the
+  # placer legalizes, so their wires stay valid.
+  set after [cell_state]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set_case_analysis 0 [get_ports scan_en]
 
   # Nets of new, resized or moved cells lose their wires and route again.
   set after [cell_state]
   set nets {}
   set changed 0
+  set changed_insts {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
       continue
     }
     incr changed
+    lappend changed_insts $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -70,22 +88,38 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   # ECO trial on top-12; the detailed router works from its guides.
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
-  # An untouched pin can lose its access point to the new cells and
-  # wires (DRT-1231 on scan-enable pins of the refiner, ECO trial on
-  # top-12). Every signal net then routes again on its guides.
+  # An untouched pin next to the new cells can lose its access point
+  # (DRT-1231 on a scan-enable pin of the refiner, run top-13). The nets of
+  # every cell within a few microns of a changed cell then lose their wires
+  # too, in a wider ring at each attempt, and the route runs again.
   set route_args [list -output_drc $build/reports/5_3_eco_drc.rpt \
     -droute_end_iter [dict get {tile 64 top 5} $level] -verbose 1]
-  if {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message]} {
+  set dbu [$block getDbUnitsPerMicron]
+  for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
       error $message
     }
-    puts "eco: $message; every signal net routes again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set ring [expr {2 * $attempt * $dbu}]
+    set cleared 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach changed_inst $changed_insts {
+        set near [$changed_inst getBBox]
+        if {[$box xMax] + $ring < [$near xMin] || [$box xMin] - $ring > [$near xMax]
+            || [$box yMax] + $ring < [$near yMin] || [$box yMin] - $ring > [$near yMax]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+          }
+        }
+        break
       }
     }
-    detailed_route {*}$route_args
+    puts "eco: $message; $cleared more nets within [expr {2 * $attempt}] um of the changed cells route again"
   }
   check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
 

@@ -1,6 +1,7 @@
 # Final database, netlist and DEF, then the report on extracted parasitics
 source flow/common/level.tcl
-load_stage $build/5_2_route.odb
+# The top's final database comes from its timing ECO, the tile's from the route.
+load_stage $build/[expr {$level eq "top" ? "5_3_eco" : "5_2_route"}].odb
 
 # Written ahead of the extraction, which drops the router's patches
 write_db $build/6_final.odb

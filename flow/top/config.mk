@@ -43,6 +43,11 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Register names: arrays mapped to one flip-flop per element and state
+# machines left in their RTL encoding, so the netlist compares with the RTL
+# register by register.
+export SYNTH_CANONICALIZE_TCL = $(TOP_ROOT)/flow/common/synth_registers.tcl
+
 # Keep every module, so that instance names carry their hierarchy and the
 # floorplan and constraints can find units and synchronizers by name.
 export SYNTH_HIERARCHICAL = 1

@@ -28,6 +28,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Placement blockages
+# The blockages under the rail stacks are lifted while the tree is built:
+# with them the tree builder moved the macro tree's root buffer 150 um east
+# to the die's edge, and the ICGs on that tree came 300 ps early (first tree
+# of run top-14). The legalization after the tree keeps its buffers out.
+set stack_blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend stack_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+
 # Clock trees
 # The tiles' clock pins carry their insertion delay in their views, so the
 # tree builder clocks them early by that delay, and each tile's port flops
@@ -37,6 +49,9 @@ clock_tree_synthesis -root_buf $top_clock_root_buffer -buf_list $top_clock_buffe
   -sink_clustering_max_diameter $top_clock_cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+foreach box $stack_blockages {
+  odb::dbBlockage_create $block {*}$box
+}
 
 # Each SRAM joins the register-tree leaf whose driver is nearest its clock pin.
 dict for {name root_net} $sram_clock_pins {
@@ -61,6 +76,46 @@ dict for {name root_net} $sram_clock_pins {
   $iterm connect [[$best findITerm Y] getNet]
   puts [format "sram clocks: %s on %s, %.1f um away" $name [[[$best findITerm Y] getNet] getName] \
     [expr {$best_distance / 1000.0}]]
+}
+estimate_parasitics -placement
+
+# Sinks on branch nets
+# The tree builder hangs a register far from the others straight on a
+# branch net (u_core_reset_sync/settled beside the west edge, 97 um from
+# its driver on clknet_1_0_0_core_clk_regs, run top-13), whose long wire then
+# slows every buffer input on the net past the slew limit. Every such sink
+# moves to the nearest leaf of its register tree; buffers, dummy loads
+# and clock gates stay.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_[0-9]+_(.*_regs)$} [$inst getName] -> tree]} {
+    dict lappend leaves $tree $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_[0-9_]+_(.*_regs)$} [$net getName] -> tree] || ![dict exists $leaves $tree]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![regexp {^(DFF|SDF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin_x [[$iterm getBBox] xCenter]
+    set pin_y [[$iterm getBBox] yCenter]
+    set best ""
+    foreach leaf [dict get $leaves $tree] {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "branch sinks: %s/%s from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$net getName] [[[$best findITerm Y] getNet] getName] [expr {$best_distance / 1000.0}]]
+  }
 }
 estimate_parasitics -placement
 

@@ -33,45 +33,41 @@ remove_buffers
 buffer_ports -inputs
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[[$block findBTerm scan_mode] getNet] getName] \
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered
-scan_release_outputs scan_out
-
-# Lockup latches
-# Each row chain passes through its four tiles in order and then through
-# the top's own flops. Every hand-off from a tile gets a latch that is open
-# while core_clk is low, so that the next tile's or the top's flops may be
-# clocked later than the tile's without a hold race.
-set core_clock_net [[$block findBTerm core_clk] getNet]
-set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
-proc lockup_latch {source_pin name} {
-  global block core_clock_net latch_master
-  set net [$source_pin getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block ${name}_d]
-    $source_pin connect $net
-  }
-  set latch [odb::dbInst_create $block $latch_master $name]
-  [$latch findITerm D] connect $net
-  [$latch findITerm CLK] connect $core_clock_net
-  set output [odb::dbNet_create $block ${name}_q]
-  [$latch findITerm Q] connect $output
-  return $output
+# scan_out[16], the fabric chain's end, is tied low in the RTL and freed
+# here. The core chains' scan_out pins keep their end registers.
+set fabric_out [$block findBTerm "scan_out\[16\]"]
+set tie_net [$fabric_out getNet]
+$fabric_out disconnect
+if {[llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+  odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+  odb::dbNet_destroy $tie_net
+} elseif {[$tie_net getName] eq [$fabric_out getName]} {
+  $tie_net rename [$block makeNewNetName]
 }
 
+# Chain ends
+# The RTL carries the tiles' lockup latches and one end register a core
+# chain (chain_end). Core chain k starts at the lockup latch after its row's
+# last tile (tile 3 for the north row, 7 for the south) and ends at
+# chain_end[k]; the top's own core flops go in between.
 set row_ends {}
-foreach row {{0 1 2 3} {4 5 6 7}} {
-  for {set bit 0} {$bit < 8} {incr bit} {
-    for {set position 1} {$position < 4} {incr position} {
-      set from [$block findInst u_tile[lindex $row [expr {$position - 1}]]]
-      set to [$block findInst u_tile[lindex $row $position]]
-      set sink [$to findITerm "scan_in\[$bit\]"]
-      $sink disconnect
-      set output [lockup_latch [$from findITerm "scan_out\[$bit\]"] [$to getName]_scan_lockup_$bit]
-      $sink connect $output
-    }
-    set last [$block findInst u_tile[lindex $row 3]]
-    set chain [expr {[lindex $row 0] == 0 ? $bit : 8 + $bit}]
-    dict set row_ends $chain [lockup_latch [$last findITerm "scan_out\[$bit\]"] [$last getName]_scan_lockup_end_$bit]
+set chain_ends {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set tile [expr {$chain < 8 ? 3 : 7}]
+  set latch_name "g_scan\\\[[expr {8 * $tile + $chain % 8}]\\\].u_scan_lockup/u_latch"
+  set latch [$block findInst $latch_name]
+  if {$latch eq "NULL"} {
+    error "scan: no lockup latch $latch_name"
   }
+  dict set row_ends $chain [[$latch findITerm Q] getNet]
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^chain_end\\\[([0-9]+)\\\]} [$inst getName] -> chain]} {
+    dict set chain_ends $chain $inst
+  }
+}
+if {[dict size $chain_ends] != 16} {
+  error "scan: [dict size $chain_ends] chain end registers, expected 16"
 }
 
 # Global placement
@@ -81,6 +77,19 @@ report_worst_slack -max
 report_tns
 write_db $top_build/3_1_global_place.odb
 
+# The chain end registers are the core clock's port registers. They go
+# together at the west end of the core clock's registers, level with the
+# scan_out pins, so the clock tree gives them one leaf of ordinary latency.
+# Beside the pins, 30 um further west, they drew a branch of their own that
+# delayed the whole register tree by about 200 ps (first try of run top-14).
+set core_box [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+foreach chain [dict keys $chain_ends] {
+  set end [dict get $chain_ends $chain]
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  $end setLocation [expr {[$core_box xMin] + round($top_chain_end_x * $dbu) + ($chain % 2) * 2 * $dbu}] [$pin_box yMin]
+}
+
 # Scan chains
 # Chains 0 to 15 continue from the row ends through the top's core flops,
 # in sixteen horizontal bands of the spine, the north row's chains in the
@@ -89,7 +98,11 @@ write_db $top_build/3_1_global_place.odb
 # first stages and flops that drive a port are kept off the chain ends.
 set core_flops {}
 set fabric_flops {}
+set chain_end_names [lmap inst [dict values $chain_ends] {$inst getName}]
 foreach inst [scan_flops] {
+  if {[$inst getName] in $chain_end_names} {
+    continue
+  }
   set cell [get_cells [$inst getName]]
   set clocks [get_property -quiet [get_pins -of_objects $cell -filter "is_clock"] clocks]
   set domain [lsort -unique [lmap clock $clocks {get_name $clock}]]
@@ -141,8 +154,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   incr start $length
   set order [lmap entry [lsort -integer -decreasing -index 1 $band] {lindex $entry 3}]
   set order [keep_off_end $order $never_last]
-  scan_link $order [dict get $row_ends $chain] [$block findBTerm "scan_out\[$chain\]"]
-  lappend chains $order
+  set end [dict get $chain_ends $chain]
+  scan_link $order [dict get $row_ends $chain] [$end findITerm SI]
+  lappend chains [concat $order [list $end]]
 }
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

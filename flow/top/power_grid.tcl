@@ -53,3 +53,71 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
+
+# Placement blockages under the rail stacks
+# Cells keep out of the sites under each column of stacks from the M2 rails
+# to the M7 straps, so no pin lies under a stack and the router keeps the M3
+# tracks beside each pad. With cells there, the route ended on M3 spacing
+# violations between scan-enable wires and stack pads (runs top-11 to top-13)
+# and an ECO's pin had no access point (DRT-1231).
+set block [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set stack_columns {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [$shape getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$shape getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M2"} {
+        continue
+      }
+      set key [list [$shape xMin] [$shape xMax]]
+      if {[dict exists $stack_columns $key]} {
+        lassign [dict get $stack_columns $key] low high
+        dict set stack_columns $key [list [expr {min($low, [$shape yMin])}] [expr {max($high, [$shape yMax])}]]
+      } else {
+        dict set stack_columns $key [list [$shape yMin] [$shape yMax]]
+      }
+    }
+  }
+}
+
+# Taps and end caps are already placed: a column's blockage leaves out the
+# rows where one of them stands in it.
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set blockages 0
+dict for {key span} $stack_columns {
+  lassign $key x_low x_high
+  lassign $span y_low y_high
+  set x_low [expr {($x_low / $site_width) * $site_width}]
+  set x_high [expr {(($x_high + $site_width - 1) / $site_width) * $site_width}]
+  set cuts {}
+  foreach box $fixed_boxes {
+    lassign $box box_x_low box_y_low box_x_high box_y_high
+    if {$box_x_high > $x_low && $box_x_low < $x_high} {
+      lappend cuts [list $box_y_low $box_y_high]
+    }
+  }
+  set bottom [expr {$y_low - $row_height}]
+  foreach cut [lsort -integer -index 0 [concat $cuts [list [list [expr {$y_high + $row_height}] 0]]]] {
+    lassign $cut cut_low cut_high
+    if {$cut_low > $bottom} {
+      odb::dbBlockage_create $block $x_low $bottom $x_high [expr {min($cut_low, $y_high + $row_height)}]
+      incr blockages
+    }
+    set bottom [expr {max($bottom, $cut_high)}]
+  }
+}
+puts "power grid: $blockages placement blockages in [dict size $stack_columns] columns under the rail stacks"

@@ -39,6 +39,7 @@ set top_max_routing_layer M7
 
 # Placement
 set top_place_density 0.65
+set top_chain_end_x 30.0
 
 # IR drop: the bump array, and the tiles' power until their own run gives it
 set top_bump_pitch 50.0
@@ -58,8 +59,10 @@ set top_clock_cluster_size 20
 set top_clock_cluster_diameter 25
 
 # Repair margins (ps)
+# Extraction of the routed top took 6.1 ps of hold from the global-route
+# estimate (+3.7 to -2.4 ps, run top-13), so hold is repaired to 12 ps.
 set top_setup_margin 5
-set top_hold_margin 5
+set top_hold_margin 12
 
 # Global routing
 set top_layer_adjustments {M2 0.45 M3 0.35 M4 0.35 M5 0.3 M6 0.3 M7 0.3}

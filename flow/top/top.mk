@@ -42,7 +42,8 @@ top-gds: $(TOP_BUILD)/6_final.gds
 
 # Synthesis, with cse_tile as a black box. The tile's views are not read
 # for mapping, so a new tile layout restarts the top from its floorplan.
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_TILE_STUB) flow/top/config.mk constraints/cse_top_func.sdc
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_TILE_STUB) flow/top/config.mk flow/common/synth_registers.tcl \
+  constraints/cse_top_func.sdc
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) $(TOP_ORFS_RESULTS)/1_2_yosys.v
@@ -89,21 +90,19 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl $(
 $(TOP_BUILD)/5_2_route_drt.odb: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top ROUTE_STEP=first $(TOP_OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route.log
 
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route_drt.odb flow/common/detail_route.tcl flow/common/supply_stacks.tcl \
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route_drt.odb flow/common/detail_route.tcl \
   $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top ROUTE_STEP=finish $(TOP_OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route_finish.log
 
-# Timing ECO on the extracted routed top. Not in the chain to the final
-# database: in run top-13 its route left 61 violations (30 shorts) after
-# the fallback that routes every signal net again, where the route it
-# started from had none that named a supply net.
+# Timing ECO on the extracted routed top: hold and setup repair on the
+# routed parasitics and an incremental route of the changed nets
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/common/extract.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_extract.log
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_eco.log
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_2_route.odb \
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_3_eco.odb \
   flow/common/final.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 
