@@ -31,3 +31,6 @@ top-13,top,grt,9.62,0,3.68,0,,,"224 hold buffers at the tree; global route witho
 top-13,top,route,28.49,0,-2.41,0,0,,"7 router violations after pass 5 on scan-enable nets at VSS stack pads; the six stacks removed; no router marker on a supply net; extracted in the flow"
 top-13,top,eco,,,,,61,,"64 hold buffers; DRT-1231 then every signal net rerouted: 61 violations (30 shorts) after five passes; not used"
 top-13,top,signoff,28.49,0,-2.41,,0,83931.3,"signoff run: SIGNOFF OPEN, 24 checks pass; open slack (hold), clocks (port skew 69.5 ps, slew 180 ps), equiv and rtl (register partners), levels; IR 1.08%, LVS pass, 0 router violations"
+top-14,top,grt,1.84,0,4.60,0,,,"lockups and chain ends in RTL, register names kept in synthesis, placement blockages under the rail stacks, hold margin 12 ps; 534 hold buffers at global route"
+top-14,top,route,6.89,0,2.02,0,0,,"0 router violations after three passes, no stack removed; ECO found both met and changed nothing"
+top-14,top,signoff,6.89,0,2.02,,0,83931.3,"signoff run (workspace): SIGNOFF FAIL; pass: slack, port skew, equiv, rtl, crossings, drc, ir, routing; fail: lvs wells (unfilled blocked sites), clock slew 41 pins, 3 data pins at 322.9 ps, levels, record, and bench-based groups on uncommitted bench changes"
