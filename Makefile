@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 PYTHON ?= python3
 LANES := $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' rtl/common/cse_pkg.sv)
 
-.PHONY: all tables cases model-test bench reset-x check-cases signoff-quick \
+.PHONY: all tables cases model-test bench reset-x check-cases signoff-quick signoff-quick-tile signoff-quick-top \
         ci-flow ci pictures signoff clean
 
 all: tables cases
@@ -38,6 +38,12 @@ reset-x:
 -include checks/checks.mk
 -include checks/power/power.mk
 
+# Hand-off views for chip integration and their port-arc check
+-include flow/handoff/handoff.mk
+
+# Placement pictures coloured by unit
+-include flow/common/pictures.mk
+
 # Layout pictures of the routed levels (committed under doc/images)
 pictures: build/tile/6_final.def build/top/6_final.def
 	DEF=build/tile/6_final.def PNG=doc/images/cse_tile.png WIDTH=500 HEIGHT=800 klayout -zz -r flow/common/layout_picture.py
@@ -45,9 +51,13 @@ pictures: build/tile/6_final.def build/top/6_final.def
 	  klayout -zz -r flow/common/layout_picture.py
 
 # Sign-off
-signoff-quick:
-	signoff run signoff/cse_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/cse_tile.quick
-	signoff run signoff/cse_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/cse_top.quick
+signoff-quick: signoff-quick-tile signoff-quick-top
+
+signoff-quick-tile:
+	signoff run signoff/cse_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/cse_tile.quick
+
+signoff-quick-top:
+	signoff run signoff/cse_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/cse_top.quick
 
 # Tile through placement with its floorplan check and early sign-off, then
 # its views, and the top through placement with the same checks. The top is
@@ -58,13 +68,17 @@ ci-flow: tile-place tile-check tile-early
 	$(MAKE) top-check
 	signoff run signoff/cse_top.toml --early build/top/3_place.odb --out build/signoff/cse_top.early
 
-ci: check-cases model-test reset-x signoff-quick ci-flow
+# The simulations' sign-off groups of both levels run beside the flow.
+ci:
+	$(MAKE) check-cases model-test reset-x
+	$(MAKE) -j3 --output-sync=target signoff-quick-tile signoff-quick-top ci-flow
 
-# Every level to GDS, the tile's views from its routed database, the whole
-# sign-off of each level, tile first, and the own checks on the routed
-# levels. Each step is a make call of its own, so that it sees the files
-# that the one before wrote. A failed sign-off stops nothing after it; the
-# target fails at the end if any step did.
+# Every level to GDS (the top through its timing ECO), the tile's views from
+# its routed database, the whole sign-off of each level, tile first, the own
+# checks on the routed levels and the hand-off views. Each step is a make
+# call of its own, so that it sees the files that the one before wrote. A
+# failed sign-off stops nothing after it; the target fails at the end if any
+# step did.
 signoff:
 	$(MAKE) tile-gds
 	$(MAKE) tile-abstract
@@ -73,6 +87,7 @@ signoff:
 	signoff run signoff/cse_tile.toml -j 8 || status=1; \
 	signoff run signoff/cse_top.toml -j 8 || status=1; \
 	$(MAKE) -k checks check-power POWER_STAGE=routed || status=1; \
+	$(MAKE) -j2 handoff check-handoff || status=1; \
 	exit $$status
 
 clean:

@@ -23,7 +23,7 @@ mapfile -t files < <(
   ls rtl/common/cse_pkg.sv rtl/common/cse_tables_pkg.sv
   ls rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv | grep -v '_pkg\.sv$'
 )
-models=(tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v)
+models=(tb/models/ICGx1_ASAP7_75t_L.v tb/models/DLLx1_ASAP7_75t_L.v tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v)
 if ! yosys -q -l "$out/yosys.log" -p "read_verilog -lib ${models[*]}; read_slang ${files[*]} --top cse_top;
       hierarchy -top cse_top; proc; opt_clean; write_verilog -noattr $out/cse_top_rtl.v" >/dev/null 2>&1; then
   tail -20 "$out/yosys.log" >&2
