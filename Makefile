@@ -38,6 +38,10 @@ reset-x:
 -include checks/checks.mk
 -include checks/power/power.mk
 
+# The tile's own bench, the bench faults and the clock-gate simulation
+-include tb/bench.mk
+-include tb/gating/gating.mk
+
 # Hand-off views for chip integration and their port-arc check
 -include flow/handoff/handoff.mk
 

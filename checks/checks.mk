@@ -28,7 +28,7 @@ CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
 CHECKS_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v
 CHECKS_ALL_MODELS := $(CHECKS_CELLS) $(CHECKS_MODELS)
 
-.PHONY: checks check-scan check-scan-tile check-scan-top check-gating check-slvt check-broadcast \
+.PHONY: checks check-scan check-scan-tile check-scan-top check-scan-bad check-gating check-slvt check-broadcast \
         check-flat-timing
 
 checks: check-scan check-gating check-slvt check-broadcast check-flat-timing
@@ -74,14 +74,34 @@ check-scan-tile: $(CHECKS_SCAN)/tile/sim
 	cycles=$$($(CHECKS_SCAN_TOOL) cycles --level tile --tile-chains $(CHECKS_TILE_CHAINS)) || { echo "$$cycles"; exit 1; }; \
 	  timeout 600 $< +cycles=$$cycles +verilator+seed+1 +verilator+rand+reset+2 > $(CHECKS_SCAN)/tile/run.log 2>&1 || true
 	set -o pipefail; $(CHECKS_SCAN_TOOL) compare --level tile --tile-chains $(CHECKS_TILE_CHAINS) \
-	  --log $(CHECKS_SCAN)/tile/run.log --faults $(CHECKS_SCAN)/tile/faults.txt | tee $(CHECKS_SCAN)/tile/result.txt
+	  --log $(CHECKS_SCAN)/tile/run.log --faults $(CHECKS_SCAN)/tile/faults.txt \
+	  --netlist $(CHECKS_TILE_NETLIST) --models $(CHECKS_ALL_MODELS) | tee $(CHECKS_SCAN)/tile/result.txt
 
 check-scan-top: $(CHECKS_SCAN)/top/sim
 	cycles=$$($(CHECKS_SCAN_TOOL) cycles --level top --tile-chains $(CHECKS_TILE_CHAINS) \
 	  --top-chains $(CHECKS_TOP_CHAINS)) || { echo "$$cycles"; exit 1; }; \
 	  timeout 1800 $< +cycles=$$cycles +verilator+seed+1 +verilator+rand+reset+2 > $(CHECKS_SCAN)/top/run.log 2>&1 || true
 	set -o pipefail; $(CHECKS_SCAN_TOOL) compare --level top --tile-chains $(CHECKS_TILE_CHAINS) --top-chains $(CHECKS_TOP_CHAINS) \
-	  --log $(CHECKS_SCAN)/top/run.log --faults $(CHECKS_SCAN)/top/faults.txt | tee $(CHECKS_SCAN)/top/result.txt
+	  --log $(CHECKS_SCAN)/top/run.log --faults $(CHECKS_SCAN)/top/faults.txt \
+	  --netlist $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) --models $(CHECKS_ALL_MODELS) | tee $(CHECKS_SCAN)/top/result.txt
+
+# The tile with scan outputs 0 and 1 swapped at their port buffers, which
+# must fail both the walk of the netlist and the shift
+CHECKS_SCAN_BAD := $(CHECKS_BUILD)/scan_bad
+
+check-scan-bad: $(CHECKS_TILE_NETLIST) tests/cases/checks/scan_swap_outputs.sed
+	mkdir -p $(CHECKS_SCAN_BAD)
+	sed -f tests/cases/checks/scan_swap_outputs.sed $(CHECKS_TILE_NETLIST) > $(CHECKS_SCAN_BAD)/cse_tile.v
+	! cmp -s $(CHECKS_TILE_NETLIST) $(CHECKS_SCAN_BAD)/cse_tile.v
+	rm -f $(CHECKS_SCAN_BAD)/tile/result.txt
+	if $(MAKE) --no-print-directory check-scan-tile CHECKS_SCAN=$(CHECKS_SCAN_BAD) \
+	  CHECKS_TILE_NETLIST=$(CHECKS_SCAN_BAD)/cse_tile.v > $(CHECKS_SCAN_BAD)/check.log 2>&1; then \
+	  cat $(CHECKS_SCAN_BAD)/tile/result.txt; echo "FAIL check-scan-bad: the tile with swapped outputs passed"; exit 1; \
+	fi
+	grep '^scan: ' $(CHECKS_SCAN_BAD)/tile/result.txt
+	grep -E '^ +[01] .*FAIL' $(CHECKS_SCAN_BAD)/tile/result.txt
+	grep '^FAIL scan tile' $(CHECKS_SCAN_BAD)/tile/result.txt
+	@echo "PASS check-scan-bad: the scan check fails on the tile with swapped outputs"
 
 # Clock gating, SLVT share and broadcast latency on both netlists
 CHECKS_NETLISTS := --tile $(CHECKS_TILE_NETLIST) --top $(CHECKS_TOP_NETLIST)

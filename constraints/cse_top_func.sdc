@@ -25,7 +25,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off views are written without drivers, because write_timing_model
+# would add the driver's delay to every arc of the engine.
+if {![info exists ::top_timing_view] || !$::top_timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [get_ports {smp_ready scan_out[*]}]
 set_load 10 [get_ports {res_valid res_data[*] res_last afc_valid afc_data[*]}]
 

@@ -27,46 +27,27 @@
     "sync": true
   },
   "bench": {
-    "top": "cse_tb",
+    "top": "cse_tile_tb",
     "files": [
-      "rtl/common/cse_reset_sync.sv",
-      "rtl/common/cse_scan_lockup.sv",
-      "rtl/common/cse_sram_256x32.sv",
-      "rtl/common/cse_sram_256x64.sv",
-      "rtl/common/cse_sync.sv",
-      "rtl/top/cse_bcast.sv",
-      "rtl/top/cse_cand_arb.sv",
-      "rtl/top/cse_combiner.sv",
-      "rtl/top/cse_cordic.sv",
-      "rtl/top/cse_history.sv",
-      "rtl/top/cse_link_rx.sv",
-      "rtl/top/cse_link_tx.sv",
-      "rtl/top/cse_parser.sv",
-      "rtl/top/cse_refiner.sv",
-      "rtl/top/cse_refiner_mult.sv",
-      "rtl/top/cse_top.sv",
-      "tb/cse_tb.sv"
+      "tb/cse_tile_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/tile"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=full",
-      "+test=partial",
-      "+test=idle",
-      "+test=config +seed=1",
-      "+test=config +seed=2",
+      "+test=workload",
       "+test=flood",
-      "+test=refiner",
-      "+test=reset_core",
-      "+test=reset_fab",
+      "+test=threshold",
+      "+test=masks",
+      "+test=config",
+      "+test=reset",
       "+test=reset_min +verilator+rand+reset+2",
-      "+test=replica",
-      "+test=workload"
-    ],
-    "instance": "dut.u_tile0"
+      "+test=idle +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cse_model.py",

@@ -168,6 +168,66 @@ def pack_signed(value, bits):
     return int(value) & ((1 << bits) - 1)
 
 
+def block_correlations(samples, start, increments, tap_i, tap_q):
+    """Half correlations and energies of one block for each increment.
+
+    samples holds the block's samples (I and Q of antenna 0, then of antenna 1),
+    start is p0. Returns half_i and half_q of shape (increments, antennas,
+    halves, lanes, roots), the energy of shape (increments, lanes, roots) and
+    the count of saturated rotator outputs.
+    """
+    length = samples.shape[1]
+    indices = np.arange(start, start + length, dtype=np.int64)
+    incs = np.array(increments, dtype=np.int64)
+    rotated_i = np.empty((len(incs), 2, length), dtype=np.int64)
+    rotated_q = np.empty((len(incs), 2, length), dtype=np.int64)
+    saturated = 0
+    for antenna in range(2):
+        rotated_i[:, antenna], rotated_q[:, antenna], count = rotate(
+            samples[2 * antenna], samples[2 * antenna + 1], indices, incs)
+        saturated += count
+    half_i, half_q = correlate(rotated_i, rotated_q, tap_i, tap_q)
+    limit = 1 << (ACC_BITS - 1)
+    assert np.all(np.abs(half_i) < limit) and np.all(np.abs(half_q) < limit)
+    full_i = half_i.sum(axis=2)
+    full_q = half_q.sum(axis=2)
+    energy = (full_i * full_i + full_q * full_q).sum(axis=1)
+    return half_i, half_q, energy, saturated
+
+
+def tile_beats(tile, increment, half_i, half_q, energy, threshold, root_mask, within, period,
+               last_of_period, tile_mask, lanes):
+    """One tile's cand_ beats for a block, and its candidates as (root, position, E32, halves)."""
+    beats = []
+    candidates = []
+    for lane in range(lanes):
+        for root in range(ROOTS):
+            if not root_mask >> root & 1:
+                continue
+            value = int(energy[lane, root])
+            if value <= threshold:
+                continue
+            rounded = saturate_unsigned(round_shift(value, 8), 32)
+            position = within + lane
+            header = ((1 << 62) | (tile << 59) | (root << 57) | ((period & 127) << 50)
+                      | ((position & POSITION_MASK) << 32) | rounded)
+            beats.append(header)
+            halves = []
+            for antenna in range(2):
+                pair = []
+                for half in range(2):
+                    part_i = int(half_i[antenna, half, lane, root])
+                    part_q = int(half_q[antenna, half, lane, root])
+                    beats.append((pack_signed(part_i, 21) << 21) | pack_signed(part_q, 21))
+                    pair.append((part_i, part_q))
+                halves.append(pair)
+            candidates.append((root, position, rounded, halves))
+    end = ((2 << 62) | (tile << 59) | (int(last_of_period) << 58) | (tile_mask << 50)
+           | ((period & 127) << 43) | ((within & POSITION_MASK) << 25) | (increment & PHASE_MASK))
+    beats.append(end)
+    return beats, candidates
+
+
 class Refiner:
     def __init__(self, static, period_length):
         self.window = min(static["WINDOW"], 8)
@@ -439,21 +499,10 @@ class Engine:
                 f"root_mask {root_mask:x} p_est {estimate} threshold {threshold} "
                 f"fields {' '.join(f'{field:06x}' for field in fields)}")
         if tiles:
-            indices = np.arange(start, start + length, dtype=np.int64)
             samples = session.samples[:, start:start + length]
-            incs = np.array(increments, dtype=np.int64)
-            rotated_i = np.empty((len(tiles), 2, length), dtype=np.int64)
-            rotated_q = np.empty((len(tiles), 2, length), dtype=np.int64)
-            for antenna in range(2):
-                rotated_i[:, antenna], rotated_q[:, antenna], saturated = rotate(
-                    samples[2 * antenna], samples[2 * antenna + 1], indices, incs)
-                record["saturated"] += saturated
-            half_i, half_q = correlate(rotated_i, rotated_q, session.tap_i, session.tap_q)
-            limit = 1 << (ACC_BITS - 1)
-            assert np.all(np.abs(half_i) < limit) and np.all(np.abs(half_q) < limit)
-            full_i = half_i.sum(axis=2)
-            full_q = half_q.sum(axis=2)
-            energy = (full_i * full_i + full_q * full_q).sum(axis=1)
+            half_i, half_q, energy, saturated = block_correlations(samples, start, increments,
+                                                                   session.tap_i, session.tap_q)
+            record["saturated"] += saturated
             for position, tile in enumerate(tiles):
                 beats = self.tile_beats(session, tile, increments[position], record,
                                         half_i[position], half_q[position], energy[position],
@@ -467,35 +516,13 @@ class Engine:
 
     def tile_beats(self, session, tile, increment, record, half_i, half_q, energy,
                    threshold, root_mask, within, period, last_of_period, tile_mask):
-        beats = []
-        for lane in range(self.lanes):
-            for root in range(ROOTS):
-                if not root_mask >> root & 1:
-                    continue
-                value = int(energy[lane, root])
-                if value <= threshold:
-                    continue
-                rounded = saturate_unsigned(round_shift(value, 8), 32)
-                position = within + lane
-                header = ((1 << 62) | (tile << 59) | (root << 57) | ((period & 127) << 50)
-                          | ((position & POSITION_MASK) << 32) | rounded)
-                beats.append(header)
-                halves = []
-                for antenna in range(2):
-                    pair = []
-                    for half in range(2):
-                        part_i = int(half_i[antenna, half, lane, root])
-                        part_q = int(half_q[antenna, half, lane, root])
-                        beats.append((pack_signed(part_i, 21) << 21) | pack_signed(part_q, 21))
-                        pair.append((part_i, part_q))
-                    halves.append(pair)
-                record["candidates"] += 1
-                self.combine(session, tile, root, position, rounded)
-                unwrapped = period * session.period_length + position
-                session.refiner.candidate(tile, root, unwrapped, rounded, halves)
-        end = ((2 << 62) | (tile << 59) | (int(last_of_period) << 58) | (tile_mask << 50)
-               | ((period & 127) << 43) | ((within & POSITION_MASK) << 25) | (increment & PHASE_MASK))
-        beats.append(end)
+        beats, candidates = tile_beats(tile, increment, half_i, half_q, energy, threshold, root_mask,
+                                       within, period, last_of_period, tile_mask, self.lanes)
+        for root, position, rounded, halves in candidates:
+            record["candidates"] += 1
+            self.combine(session, tile, root, position, rounded)
+            unwrapped = period * session.period_length + position
+            session.refiner.candidate(tile, root, unwrapped, rounded, halves)
         session.refiner.end_of_block(tile, increment)
         if self.dump:
             kinds = {1: "header", 0: "half", 2: "end"}

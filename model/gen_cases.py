@@ -364,6 +364,471 @@ def case_parser(lanes):
                             f"(signal 70 LSB rms, noise 20 LSB rms). Cell at position {position}.")
 
 
+# Tile cases: a program for the tile testbench and the cand_ beats that the
+# model expects from it (format in tests/cases/README.rst)
+
+OP_SAMPLE = 1
+OP_TAP = 2
+OP_STRAP = 3
+OP_BLOCK = 4
+OP_FIELD = 5
+OP_CFG = 6
+OP_RESET = 7
+OP_GO = 8
+OP_IDLE = 9
+OP_DRAIN = 10
+OP_MODE = 11
+OP_MARK = 12
+OP_END = 15
+
+CREDIT_AT_ONCE = 0
+CREDIT_SHORT = 1
+CREDIT_LONG = 2
+
+MARK_POWER_START = 1
+MARK_POWER_END = 2
+MARK_THROUGHPUT_START = 3
+MARK_THROUGHPUT_END = 4
+
+RESET_IN_BLOCK = 0
+RESET_AFTER_FIRST_BEAT = 1
+RESET_NOW = 2
+
+BEAT_CUT = 1 << 64
+BEAT_END_MARKER = 1 << 67
+FIELD_GAP = 8
+SAMPLE_PACE = 5 * 138
+TOP_START_GAP = 5
+RESET_MIN_CYCLES = 8
+
+
+class TileCase:
+    """Program of one tile run, with the model's beats for it."""
+
+    def __init__(self, tile_id, lanes):
+        self.lanes = lanes
+        self.length = cse_model.TAPS + lanes - 1
+        self.strap = tile_id
+        self.increment = cse_model.reset_phase_increment(tile_id)
+        self.samples = np.zeros((4, 0), dtype=np.int64)
+        self.tap_sets = []
+        self.ops = []
+        self.expected = []
+        self.notes = []
+        self.blocks = 0
+        self.candidates = 0
+        self.lane_roots = set()
+        self.op(OP_STRAP, tile_id)
+
+    def op(self, code, argument=0):
+        self.ops.append((code << 44) | argument)
+
+    def add_samples(self, samples):
+        offset = self.samples.shape[1]
+        self.samples = np.concatenate([self.samples, samples], axis=1)
+        return offset
+
+    def add_taps(self, words):
+        tap_i, tap_q = cse_model.unpack_replica(words)
+        self.tap_sets.append((list(words), tap_i, tap_q))
+        return len(self.tap_sets) - 1
+
+    def mode(self, credit=CREDIT_SHORT, pace=0, junk=True, pass_junk=False, start_gap=TOP_START_GAP):
+        self.op(OP_MODE, credit | (int(junk) << 4) | (int(pass_junk) << 5) | (start_gap << 8) | (pace << 16))
+
+    def mark(self, kind):
+        self.op(OP_MARK, kind)
+
+    def idle(self, cycles):
+        self.op(OP_IDLE, cycles)
+
+    def drain(self):
+        self.op(OP_DRAIN)
+
+    def write(self, tile, data, offset=0):
+        self.op(OP_CFG, (data & 0xFF_FFFF) | (tile << 24) | ((offset + 0x10000) << 27))
+
+    def configure(self, tile, data):
+        self.write(tile, data)
+        self.apply_write(tile, data)
+
+    def apply_write(self, tile, data):
+        if tile == self.strap:
+            self.increment = data & cse_model.PHASE_MASK
+
+    def reset(self, cycles, strap=None, writes=()):
+        """A reset now, with writes at cycles counted from the pin's fall."""
+        strap = self.strap if strap is None else strap
+        self.op(OP_RESET, 0x8000 | (cycles << 16) | (strap << 32) | (RESET_NOW << 35) | (len(writes) << 40))
+        for when, tile, data in writes:
+            self.write(tile, data, when)
+        self.end_of_reset(strap)
+        # The tile registers its reset pin, so its reset ends one cycle after the pin rises
+        for when, tile, data in writes:
+            if when > cycles:
+                self.apply_write(tile, data)
+
+    def end_of_reset(self, strap):
+        self.strap = strap
+        self.increment = cse_model.reset_phase_increment(strap)
+
+    def block(self, offset, p0, threshold, taps=0, pp0=None, last=0, tile_mask=None, root_mask=7,
+              period=0, lead=FIELD_GAP, writes=(), reset=None):
+        """One block. writes: (offset, tile, data) against field 0, and a write
+        before field 0 applies to this block. reset: (offset, cycles, strap,
+        after_beat)."""
+        pp0 = p0 % (1 << 18) if pp0 is None else pp0
+        tile_mask = (1 << self.strap) if tile_mask is None else tile_mask | (1 << self.strap)
+        if offset + self.length > self.samples.shape[1]:
+            raise ValueError("block runs past the samples")
+        fields = [p0 & cse_model.PHASE_MASK,
+                  (pp0 & cse_model.POSITION_MASK) | (last << 18),
+                  tile_mask | (root_mask << 8) | ((period & 127) << 11),
+                  threshold & cse_model.PHASE_MASK,
+                  (threshold >> 24) & 0x1FFFF]
+        self.op(OP_BLOCK, offset | (taps << 16) | (lead << 20))
+        for index, value in enumerate(fields):
+            self.op(OP_FIELD, value | (index << 24))
+        for when, tile, data in writes:
+            self.write(tile, data, when)
+            if when < 0:
+                self.apply_write(tile, data)
+        if reset is not None:
+            kind = RESET_AFTER_FIRST_BEAT if reset[3] else RESET_IN_BLOCK
+            self.op(OP_RESET, (reset[0] + 0x8000) | (reset[1] << 16) | (reset[2] << 32) | (kind << 35))
+        self.op(OP_GO)
+
+        _, tap_i, tap_q = self.tap_sets[taps]
+        samples = self.samples[:, offset:offset + self.length]
+        half_i, half_q, energy, _ = cse_model.block_correlations(samples, p0, [self.increment], tap_i, tap_q)
+        beats, candidates = cse_model.tile_beats(self.strap, self.increment, half_i[0], half_q[0], energy[0],
+                                                 threshold & ((1 << 41) - 1), root_mask, pp0, period, last,
+                                                 tile_mask, self.lanes)
+        timeline_end = 2 + lead + 2 * self.length - 1
+        cut = reset is not None and (reset[3] or reset[0] > timeline_end)
+        lost = reset is not None and not cut
+        if not lost:
+            self.expected += [beat | (BEAT_CUT if cut else 0) for beat in beats]
+            self.blocks += 1
+            self.candidates += len(candidates)
+            for root, position, _, _ in candidates:
+                self.lane_roots.add(((position - pp0) % (1 << 18), root))
+        for when, tile, data in writes:
+            if when >= 0 and (reset is None or when < reset[0]):
+                self.apply_write(tile, data)
+        if reset is not None:
+            self.end_of_reset(reset[2])
+        return energy[0]
+
+    def write_files(self, folder, name, summary):
+        folder.mkdir(parents=True, exist_ok=True)
+        entries = [(OP_SAMPLE << 44) | word for word in pss.sample_words(self.samples)]
+        for words, _, _ in self.tap_sets:
+            entries += [(OP_TAP << 44) | word for word in words]
+        entries += self.ops + [OP_END << 44]
+        (folder / "prog.hex").write_text("".join(f"{entry:012x}\n" for entry in entries))
+        lines = [f"{beat:017x}" for beat in self.expected] + [f"{BEAT_END_MARKER:017x}"]
+        (folder / "cand.hex").write_text("\n".join(lines) + "\n")
+        text = ["Generated by model/gen_cases.py from model/pss.py and model/cse_model.py. Do not edit.",
+                "",
+                f"tile case {name}: {summary}",
+                f"LANES {self.lanes}, {self.samples.shape[1]} samples, {len(self.tap_sets)} replica sets",
+                ""]
+        text += [f"  {note}" for note in self.notes]
+        text += ["", f"blocks with beats {self.blocks}, candidates {self.candidates}, "
+                 f"cand_ beats {len(self.expected)}",
+                 f"lanes and roots with a candidate: {len(self.lane_roots)} of {self.lanes * 3}"]
+        (folder / "case.txt").write_text("\n".join(text) + "\n")
+
+
+def random_samples(generator, count, scale=128):
+    return generator.integers(-scale, scale, size=(4, count), dtype=np.int64)
+
+
+def random_taps(generator):
+    return [int(word) for word in generator.integers(0, 1 << 24, size=cse_model.TAPS)]
+
+
+def engine_blocks(stream, lanes):
+    """Block fields of a top-level case from the model, in order."""
+    engine = cse_model.run(stream.words, lanes)
+    return engine.blocks
+
+
+def top_block(case, record, tile, **options):
+    """A block of a top-level case, replayed at one tile."""
+    beats_before = len(case.expected)
+    case.block(record["p0"], record["p0"], record["threshold"], pp0=record["pp0"], last=record["last"],
+               tile_mask=record["tile_mask"], root_mask=record["root_mask"], period=record["period"],
+               **options)
+    if options.get("reset") is None and tile in record["beats"]:
+        if case.expected[beats_before:] != record["beats"][tile]:
+            raise ValueError(f"tile beats differ from the engine's in block {record['block']}")
+
+
+def tile_workload(lanes):
+    tile = 5
+    stream, _, _ = case_workload(lanes)
+    case = TileCase(tile, lanes)
+    case.add_samples(stream.samples[:, :stream.count])
+    case.add_taps(pss.replica_words())
+    records = engine_blocks(stream, lanes)
+    paced = 70
+    backlog = 32
+    case.mode(CREDIT_SHORT, pace=SAMPLE_PACE)
+    for index in range(paced + backlog):
+        if index == 2:
+            case.mark(MARK_POWER_START)
+        if index == paced - 2:
+            case.mark(MARK_POWER_END)
+        if index == paced:
+            case.mode(CREDIT_SHORT)
+            case.mark(MARK_THROUGHPUT_START)
+        if index == paced + backlog - 1:
+            case.mark(MARK_THROUGHPUT_END)
+        top_block(case, records[index], tile)
+    case.drain()
+    case.notes.append(f"blocks 0 to {paced - 1} of the top's workload case, one every {SAMPLE_PACE} cycles "
+                      "(7.68 Msps at five lanes), power window from block 2 to block "
+                      f"{paced - 2}")
+    case.notes.append(f"blocks {paced} to {paced + backlog - 1} as fast as bc_ready allows, "
+                      f"field 0 {TOP_START_GAP + 1} cycles after bc_ready rises, for the throughput figure")
+    return case, "Full load at the service threshold factor, paced and then back to back."
+
+
+def tile_flood(lanes):
+    tile = 1
+    stream, _, _ = case_flood(lanes)
+    case = TileCase(tile, lanes)
+    case.add_samples(stream.samples[:, :stream.count])
+    case.add_taps(pss.replica_words())
+    records = engine_blocks(stream, lanes)
+    case.mode(CREDIT_LONG)
+    for record in records[:10]:
+        top_block(case, record, tile)
+    case.drain()
+    case.notes.append("blocks 0 to 9 of the top's flood case (threshold 0), credits returned late")
+    return case, "Every lane and root a candidate in every block, with a full candidate FIFO."
+
+
+def tile_threshold(lanes):
+    tile = 6
+    generator = np.random.default_rng(61)
+    case = TileCase(tile, lanes)
+    taps = case.add_taps(random_taps(generator))
+    extreme = case.add_taps([0x888888] * cse_model.TAPS)
+    case.mode(CREDIT_SHORT)
+    blocks = 10
+    offset = case.add_samples(random_samples(generator, blocks * lanes + case.length))
+    for block in range(blocks):
+        start = offset + block * lanes
+        p0 = int(generator.integers(0, 1 << 24))
+        energy = case.block(start, p0, (1 << 41) - 1, taps=taps, period=block)
+        ranked = sorted(int(value) for value in energy.flatten())
+        choice = ranked[int(generator.integers(0, len(ranked)))]
+        threshold = [choice, choice - 1, choice + 1, ranked[len(ranked) // 2] | 0xFF,
+                     ranked[0] - 1, 1 << 40, choice ^ 0x55, choice - 0x100][block % 8]
+        case.block(start, p0, max(threshold, 0), taps=taps, period=block, root_mask=7)
+    case.notes.append(f"{blocks} pairs of blocks of random full-scale samples and taps, each first with "
+                      "the largest threshold and then with one set at, just below or just above an energy")
+
+    full_scale = case.add_samples(np.full((4, case.length), -128, dtype=np.int64))
+    zero = case.add_samples(np.zeros((4, case.length), dtype=np.int64))
+    writes = [(-3, tile, 0)]
+    case.block(full_scale, 0, 0, taps=extreme, writes=writes)
+    case.block(full_scale, 1 << 23, (1 << 39) - 1, taps=extreme)
+    case.block(zero, 12345, 0, taps=taps)
+    case.drain()
+    case.notes.append("full-scale samples of -128 and taps of -8 without rotation, at thresholds 0 and "
+                      "2^39 - 1, and zero samples at threshold 0")
+    return case, "Thresholds at and around the energies, all 41 bits, and the largest energies."
+
+
+def tile_masks(lanes):
+    tile = 3
+    generator = np.random.default_rng(62)
+    case = TileCase(tile, lanes)
+    taps = case.add_taps(pss.replica_words((2, 0, 1)))
+    blocks = 16
+    count = blocks * 3 + case.length
+    signal_samples = pss.receive_signal(count, [(10, 2, 1.0, 0.0), (14, 0, 0.8, 0.25), (19, 1, 0.9, 0.5)],
+                                        OFFSET_HZ, AMPLITUDE, NOISE, 62)
+    offset = case.add_samples(signal_samples)
+    case.mode(CREDIT_SHORT, pass_junk=True)
+    for block in range(blocks):
+        root_mask = block % 8
+        tile_mask = int(generator.integers(0, 256))
+        pp0 = [0, (1 << 18) - 3, int(generator.integers(0, 1 << 18))][block % 3]
+        p0 = int(generator.integers(0, 1 << 24))
+        energy = case.block(offset + 3 * block, p0, (1 << 41) - 1, taps=taps, root_mask=root_mask)
+        threshold = int(np.percentile(energy, 40))
+        case.block(offset + 3 * block, p0, threshold, taps=taps, pp0=pp0, last=block % 2,
+                   tile_mask=tile_mask, root_mask=root_mask, period=int(generator.integers(0, 128)))
+    case.drain()
+    case.notes.append(f"{blocks} pairs of blocks over three bursts of roots 2, 0 and 1, with root masks 0 to 7, "
+                      "random tile masks, period numbers and pp0, and the last-block flag")
+    return case, "Root and tile masks, block fields, and the bc_pass line changing between start beats."
+
+
+def tile_config(lanes):
+    tile = 4
+    generator = np.random.default_rng(63)
+    case = TileCase(tile, lanes)
+    taps = case.add_taps(pss.replica_words())
+    offset = case.add_samples(signal(20 * lanes + case.length, 80, 63, position=30))
+    case.mode(CREDIT_AT_ONCE)
+
+    def random_increment():
+        return int(generator.integers(0, 1 << 24))
+
+    plan = [
+        [(-1, tile, random_increment())],
+        [(-40, tile, random_increment()), (-39, 3, random_increment()), (-2, 5, random_increment())],
+        [(0, tile, random_increment())],
+        [(-6, tile, random_increment()), (-5, tile, random_increment()), (-4, tile, increment(OFFSET_HZ))],
+        [(1, tile, random_increment()), (300, 0, random_increment())],
+        [(-3, tile ^ 1, random_increment()), (-2, tile ^ 2, random_increment()),
+         (-1, tile ^ 4, random_increment())],
+        [(600, tile, random_increment()), (601, 7, random_increment())],
+        [(-2, tile, 0x800000)],
+        [(-2, tile, 0x7FFFFF)],
+        [(-10, tile, increment(OFFSET_HZ))],
+    ]
+    p0_values = [0, (1 << 24) - 3, 1 << 23, (1 << 24) - 200, 77, 0xABCDEF, 5, 0x123456, 0xFFFFFF, 10]
+    for index, writes in enumerate(plan):
+        case.block(offset + 2 * lanes * index, p0_values[index], 1 << 22, taps=taps, writes=writes,
+                   period=index)
+    for index in range(4):
+        case.configure(int(generator.integers(0, 8)), random_increment())
+    case.configure(tile, 0x00C0DE)
+    case.idle(40)
+    case.block(offset, 0x1000, 1 << 22, taps=taps)
+    case.drain()
+    case.notes.append("phase increment writes before field 0 (down to the cycle before it), in the same "
+                      "cycle, during the block and after it, to this tile and to others, with p0 near the "
+                      "24-bit wrap")
+    return case, "cfg_ writes by tile address and time against field 0."
+
+
+def tile_reset(lanes):
+    case = TileCase(0, lanes)
+    taps = case.add_taps(pss.replica_words())
+    low = 1 << 21
+    offset = case.add_samples(signal(12 * lanes + case.length, 80, 64, position=12))
+    case.mode(CREDIT_LONG, start_gap=0)
+    timeline_end = 2 + FIELD_GAP + 2 * case.length - 1
+    points = [(1, 0), (2 + FIELD_GAP + 100, 0), (2 + FIELD_GAP + case.length + 100, 0),
+              (timeline_end, 0), (timeline_end + 20, 0), (5, 1), (30, 1)]
+    for index, (point, after_beat) in enumerate(points):
+        strap = index + 1
+        case.drain()
+        case.block(offset + lanes * index, 1000 * index, 0, taps=taps,
+                   reset=(point, 24 + 3 * index, strap, bool(after_beat)))
+        case.block(offset + lanes * index, 1000 * index, low, taps=taps)
+    case.notes.append("resets in the field lead, in pass 0, in pass 1, at the last beat, in the walk "
+                      "and while beats are sent, each changing the tile_id strap, then a block of the "
+                      "new tile at once")
+
+    # Writes around a reset
+    case.drain()
+    case.configure(case.strap, 0x0F0F0F)
+    case.reset(21)
+    case.block(offset, 77, low, taps=taps)
+    case.drain()
+    case.reset(21, writes=[(0, case.strap, 0x111111), (10, case.strap, 0x222222), (20, case.strap, 0x333333),
+                           (22, case.strap, 0x123456)])
+    case.block(offset, 78, low, taps=taps)
+    case.drain()
+    case.notes.append("a write just before a reset and writes while it is in effect are lost, and one in "
+                      "the first cycle after the tile's reset ends applies")
+    return case, "Resets in every part of a block, tile_id straps 0 to 7, writes around resets."
+
+
+def tile_reset_min(lanes):
+    case = TileCase(2, lanes)
+    taps = case.add_taps(pss.replica_words())
+    offset = case.add_samples(signal(10 * lanes + case.length, 80, 65, position=3))
+    case.mode(CREDIT_SHORT, start_gap=0)
+    minimum = RESET_MIN_CYCLES
+    case.reset(minimum)
+    case.block(offset, 0, 0, taps=taps)
+    for step in range(8):
+        case.drain()
+        case.block(offset + lanes, 5, 0, taps=taps, reset=(step, minimum, 2, True))
+        case.block(offset + 2 * lanes, 10, 1 << 20, taps=taps)
+    for point in (0, 3, 2 + FIELD_GAP, 2 + FIELD_GAP + 255):
+        case.drain()
+        case.block(offset + 3 * lanes, 15, 0, taps=taps, reset=(point, minimum, 2, False))
+    case.block(offset + 4 * lanes, 20, 0, taps=taps)
+    case.drain()
+    case.notes.append(f"resets of {minimum} cycles stepped through the first eight cycles of a candidate's "
+                      "beats and at the start of the fields and passes, each followed by a block")
+    return case, "Minimum-length resets from a random start state."
+
+
+def tile_idle(lanes):
+    tile = 7
+    generator = np.random.default_rng(66)
+    case = TileCase(tile, lanes)
+    taps = case.add_taps(pss.replica_words())
+    offset = case.add_samples(signal(8 * lanes + case.length, 80, 66, position=22))
+    case.mode(CREDIT_SHORT, junk=True)
+    case.idle(3000)
+    for other in range(8):
+        if other != tile:
+            case.configure(other, int(generator.integers(0, 1 << 24)))
+    case.idle(500)
+    case.block(offset, 22, 1 << 22, taps=taps, lead=8)
+    case.drain()
+    case.idle(2000)
+    case.configure(tile, increment(OFFSET_HZ))
+    case.idle(300)
+    case.block(offset + lanes, 27, 1 << 22, taps=taps, lead=40)
+    case.mode(CREDIT_SHORT, junk=True, start_gap=200)
+    case.block(offset + 2 * lanes, 32, 1 << 22, taps=taps, lead=200)
+    case.drain()
+    case.mode(CREDIT_AT_ONCE, junk=False)
+    case.idle(1000)
+    case.block(offset + 3 * lanes, 37, 1 << 22, taps=taps)
+    case.drain()
+    case.idle(500)
+    case.notes.append("idle stretches with changing data lines, writes to the other tiles while idle, "
+                      "field leads of 8, 40 and 200 cycles and a late start")
+    return case, "Idle tile, writes to other tiles, long leads and gaps."
+
+
+def tile_backpressure(lanes):
+    tile = 0
+    case = TileCase(tile, lanes)
+    taps = case.add_taps(pss.replica_words())
+    blocks = 12
+    offset = case.add_samples(signal(blocks * lanes + case.length, 60, 67, position=8, interval=30))
+    case.mode(CREDIT_LONG, pass_junk=True)
+    for block in range(blocks):
+        energy = case.block(offset + lanes * block, lanes * block, (1 << 41) - 1, taps=taps)
+        threshold = int(np.percentile(energy, 50))
+        case.mode([CREDIT_LONG, CREDIT_SHORT, CREDIT_AT_ONCE][block % 3], pass_junk=True,
+                  start_gap=block % 4)
+        case.block(offset + lanes * block, lanes * block, threshold, taps=taps, period=block % 3)
+    case.drain()
+    case.notes.append(f"{blocks} pairs of blocks with about half the lanes and roots candidates, credits "
+                      "returned at once, soon or late, and blocks started 1 to 4 cycles after bc_ready")
+    return case, "Back-pressure on the cand_ link."
+
+
+TILE_CASES = {
+    "workload": tile_workload,
+    "flood": tile_flood,
+    "threshold": tile_threshold,
+    "masks": tile_masks,
+    "config": tile_config,
+    "reset": tile_reset,
+    "reset_min": tile_reset_min,
+    "idle": tile_idle,
+    "backpressure": tile_backpressure,
+}
+
+
 CASES = {
     "full": case_full,
     "partial": case_partial,
@@ -457,6 +922,16 @@ def main():
             spread, tile_mean = "-", "-"
         print(f"{name:10} {stream.count:7} {len(per_block):6} {spread:>24} {tile_mean:>9} "
               f"{len(engine.results) // 3:7} {len(engine.afc):4} {time.time() - begin:7.2f}")
+
+    if arguments.cases:
+        return
+    print(f"{'tile case':12} {'blocks':>6} {'candidates':>10} {'beats':>6} {'lanes/roots':>11} {'seconds':>7}")
+    for name, builder in TILE_CASES.items():
+        begin = time.time()
+        case, summary = builder(lanes)
+        case.write_files(output / "tile" / name, name, summary)
+        print(f"{name:12} {case.blocks:6} {case.candidates:10} {len(case.expected):6} "
+              f"{len(case.lane_roots):11} {time.time() - begin:7.2f}")
 
 
 if __name__ == "__main__":

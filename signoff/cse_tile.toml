@@ -7,14 +7,6 @@ synth = "build/tile/1_synth.v"
 odb = "build/tile/6_final.odb"
 gds = "build/tile/6_final.gds"
 
-# The SRAMs are not in the tile, but the bench simulates the tile inside
-# the whole engine.
-[[macro]]
-name = "fakeram7_256x32"
-
-[[macro]]
-name = "fakeram_256x64"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/cse_tile_func.sdc"]

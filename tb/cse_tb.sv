@@ -896,7 +896,7 @@ module cse_tb;
     end
 
     // Reset values after a core reset, then the short case
-    set_labels(0, 0);
+    set_labels(0, 2);
     run_case("defaults");
     set_labels(6, 1);
     run_case("recover");
@@ -1146,6 +1146,7 @@ module cse_tb;
         if (seed == 1) begin
           set_burst(10, 8);
         end else begin
+          set_labels(6, 0);
           set_burst(3, 3000);
         end
         set_result_ready(READY_RANDOM, 60, 16);

@@ -1,62 +1,64 @@
 #!/usr/bin/env bash
-# Build the top-level testbench with Verilator and run all its runs
+# Build a level's testbench with Verilator and run all its runs
 #
 # Usage: tb/run_bench.sh [RUN ...]   (a RUN is a plusargs entry, e.g. "+test=full")
 # Exits non-zero when the build fails or any run does not end in BENCH PASS.
+# DESIGN names the level (cse_top or cse_tile), whose design JSON gives the
+# RTL, the bench and its runs. OUT, JOBS and PERIOD_NS set the build folder,
+# the threads and the core period, and RTL_ROOT builds the RTL of another tree
+# (a copy with a fault).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+design=${DESIGN:-cse_top}
 out=${OUT:-build/bench}
 jobs=${JOBS:-4}
 period_ns=${PERIOD_NS:-0.943}
+rtl_root=${RTL_ROOT:-.}
 
-runs=(
-  "+test=full"
-  "+test=partial"
-  "+test=idle"
-  "+test=config +seed=1"
-  "+test=config +seed=2"
-  "+test=flood"
-  "+test=refiner"
-  "+test=reset_core"
-  "+test=reset_fab"
-  "+test=reset_min +verilator+rand+reset+2"
-  "+test=replica"
-  "+test=workload"
-)
+# RTL, bench files, top and runs from the design's JSON
+read_design() {
+  python3 - "designs/$design.json" "$1" <<'PY'
+import glob, json, sys
+design = json.load(open(sys.argv[1]))
+bench = design["bench"]
+if sys.argv[2] == "rtl":
+    seen = []
+    for pattern in design["files"]:
+        for name in sorted(glob.glob(pattern)):
+            if name not in seen:
+                seen.append(name)
+    print("\n".join(seen))
+elif sys.argv[2] == "bench":
+    print("\n".join(bench["files"]))
+elif sys.argv[2] == "top":
+    print(bench["top"])
+else:
+    print("\n".join(bench["plusargs"]))
+PY
+}
+
+mapfile -t files < <(read_design rtl)
+mapfile -t bench_files < <(read_design bench)
+bench_top=$(read_design top)
+mapfile -t runs < <(read_design runs)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
 command -v verilator >/dev/null || { echo "verilator not found" >&2; exit 1; }
 
-# RTL files from the design's JSON, else every RTL file in package order
-if [ -f designs/cse_top.json ]; then
-  mapfile -t files < <(python3 -c '
-import glob, json
-seen = []
-for pattern in json.load(open("designs/cse_top.json"))["files"]:
-    for name in sorted(glob.glob(pattern)):
-        if name not in seen:
-            seen.append(name)
-print("\n".join(seen))')
-else
-  mapfile -t files < <(
-    ls rtl/common/*_pkg.sv
-    ls rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv 2>/dev/null | grep -v '_pkg\.sv$' || true
-  )
-fi
 models=(tb/models/*.v)
 [ -e "${models[0]}" ] || models=()
 
 mkdir -p "$out"
 rm -rf "$out/obj"
-echo "building the bench from ${#files[@]} RTL files"
+echo "building $bench_top from ${#files[@]} RTL files"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-UNOPTFLAT -Wno-MODDUP \
-      --x-initial unique --x-assign unique -O1 -j "$jobs" --top-module cse_tb --Mdir "$out/obj" -o cse_tb \
-      -Irtl/common "${files[@]}" "${models[@]}" tb/cse_tb.sv >"$out/build.log" 2>&1; then
+      --x-initial unique --x-assign unique -O1 -j "$jobs" --top-module "$bench_top" --Mdir "$out/obj" -o bench \
+      -I"$rtl_root/rtl/common" "${files[@]/#/$rtl_root/}" "${models[@]}" "${bench_files[@]}" >"$out/build.log" 2>&1; then
   grep -m5 '%Error' "$out/build.log" >&2 || tail -20 "$out/build.log" >&2
   echo "bench build failed, see $out/build.log" >&2
   exit 1
@@ -68,7 +70,7 @@ run_one() {
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
   log="$out/run.$name.log"
   # shellcheck disable=SC2086
-  timeout 600 "$out/obj/cse_tb" +verilator+seed+1 $args "+period_ns=$period_ns" >"$log" 2>&1 || true
+  timeout 600 "$out/obj/bench" +verilator+seed+1 $args "+period_ns=$period_ns" >"$log" 2>&1 || true
   local body verdict cpu
   body=$(sed '/^- .*Verilog \$finish/,$d' "$log" | grep -v '^FIGURE ' | grep -v '^\s*$' || true)
   verdict=$(echo "$body" | tail -1)

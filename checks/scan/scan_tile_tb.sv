@@ -3,6 +3,7 @@
 module scan_tile_tb;
 
   localparam int CHAINS = 8;
+  localparam realtime HALF_PERIOD = 2.5;  // 200 MHz shift clock
 
   logic              core_clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
@@ -49,10 +50,10 @@ module scan_tile_tb;
         pattern[chain] = {pattern[chain][30:0], pattern[chain][31] ^ pattern[chain][21] ^ pattern[chain][1] ^ pattern[chain][0]};
         scan_in[chain] = pattern[chain][0];
       end
-      #1;
+      #(HALF_PERIOD - 0.5);
       $display("SHIFT %0d %b %b", cycle, scan_in, scan_out);
-      #4 core_clk = 1'b1;
-      #5 core_clk = 1'b0;
+      #0.5 core_clk = 1'b1;
+      #(HALF_PERIOD) core_clk = 1'b0;
     end
     $display("SHIFT END");
     $finish;

@@ -56,8 +56,8 @@ check_antennas -report_file $build/reports/antennas.rpt
 puts "Routing violations after repair: [drc_violations $drc_report]"
 write_db $build/5_2_route_unfilled.odb
 
-# Fill, in the implant of each Vt
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+source flow/common/fill.tcl
+fill_rows
 global_connect
 check_placement -verbose
 

@@ -25,6 +25,8 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   set block [ord::get_db_block]
   set before [cell_state]
 
+  source flow/common/fill.tcl
+  restore_blockages
   remove_fillers
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -123,7 +125,7 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   }
   check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
 
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  fill_rows
   global_connect
   check_placement -verbose
 }

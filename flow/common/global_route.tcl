@@ -23,10 +23,12 @@ report_stage grt_start
 
 # Repair on routed parasitics
 # scan_en is freed for the repair as in the tree stage, so that shift
-# paths keep their hold repair, and its own paths are cut.
+# paths keep their hold repair, and its own paths are cut. The top's slew
+# gets a margin: three pins that met 320 ps here read 323 ps once routed
+# and extracted (run top-14).
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_design -verbose
+repair_design -slew_margin [dict get {tile 0 top 10} $level] -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt

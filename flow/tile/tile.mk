@@ -59,7 +59,8 @@ $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb flow/common/global_route.tcl 
 	mkdir -p $(TILE_BUILD)/reports
 	set -o pipefail; LEVEL=tile $(TILE_OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(TILE_BUILD)/logs/5_1_grt.log
 
-$(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(TILE_ROUTE_TCL)
+$(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/5_1_grt.odb flow/common/detail_route.tcl flow/common/fill.tcl \
+  $(TILE_ROUTE_TCL)
 	set -o pipefail; LEVEL=tile $(TILE_OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(TILE_BUILD)/logs/5_2_route.log
 
 $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v &: $(TILE_BUILD)/5_2_route.odb \

@@ -18,7 +18,7 @@ set_wire_rc -clock -layer $top_clock_wire_layer
 # The tree builder would put the SRAMs on the tiles' macro tree, which is
 # balanced to the tiles' insertion delay and would clock them far ahead of
 # the registers that they talk to. They are taken off before the tree and
-# hung on the nearest leaf of the register tree afterwards.
+# joined to the register tree afterwards.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
@@ -53,7 +53,13 @@ foreach box $stack_blockages {
   odb::dbBlockage_create $block {*}$box
 }
 
-# Each SRAM joins the register-tree leaf whose driver is nearest its clock pin.
+# Each SRAM gets a buffer of its own, fed from the branch net that feeds
+# the register-tree leaf nearest its clock pin, so it sits at the leaves'
+# depth. Hung straight on a leaf, its 25 fF pin slowed the leaf's other
+# sinks past the 60 ps clock slew limit at TT (41 pins up to 159 ps, run
+# top-14).
+set sram_clock_master [[ord::get_db] findMaster $top_clock_root_buffer]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 dict for {name root_net} $sram_clock_pins {
   set iterm [[$block findInst $name] findITerm clk]
   set pin_x [[$iterm getBBox] xCenter]
@@ -73,9 +79,19 @@ dict for {name root_net} $sram_clock_pins {
   if {$best eq ""} {
     error "sram clocks: no leaf of $root_net for $name"
   }
-  $iterm connect [[$best findITerm Y] getNet]
-  puts [format "sram clocks: %s on %s, %.1f um away" $name [[[$best findITerm Y] getNet] getName] \
-    [expr {$best_distance / 1000.0}]]
+  set branch [[$best findITerm A] getNet]
+  set suffix [string map {/ _} $name]
+  set buffer [odb::dbInst_create $block $sram_clock_master clkbuf_sram_$suffix]
+  set net [odb::dbNet_create $block clknet_sram_$suffix]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # West of the pin, outside the SRAM's halo; the legalizer takes it from there
+  $buffer setLocation [expr {$pin_x - 4 * $site_width}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "sram clocks: %s driven by %s from %s, leaf %.1f um away" $name [$buffer getName] \
+    [$branch getName] [expr {$best_distance / 1000.0}]]
 }
 estimate_parasitics -placement
 

@@ -91,7 +91,7 @@ $(TOP_BUILD)/5_2_route_drt.odb: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_rout
 	set -o pipefail; LEVEL=top ROUTE_STEP=first $(TOP_OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route.log
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route_drt.odb flow/common/detail_route.tcl \
-  $(TOP_ROUTE_TCL)
+  flow/common/fill.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top ROUTE_STEP=finish $(TOP_OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route_finish.log
 
 # Timing ECO on the extracted routed top: hold and setup repair on the
@@ -99,7 +99,8 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route_drt.odb flow/common/detail_ro
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/common/extract.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_extract.log
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl $(TOP_ROUTE_TCL)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl \
+  flow/common/fill.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_eco.log
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_3_eco.odb \
