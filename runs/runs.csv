@@ -34,3 +34,7 @@ top-13,top,signoff,28.49,0,-2.41,,0,83931.3,"signoff run: SIGNOFF OPEN, 24 check
 top-14,top,grt,1.84,0,4.60,0,,,"lockups and chain ends in RTL, register names kept in synthesis, placement blockages under the rail stacks, hold margin 12 ps; 534 hold buffers at global route"
 top-14,top,route,6.89,0,2.02,0,0,,"0 router violations after three passes, no stack removed; ECO found both met and changed nothing"
 top-14,top,signoff,6.89,0,2.02,,0,83931.3,"signoff run (workspace): SIGNOFF FAIL; pass: slack, port skew, equiv, rtl, crossings, drc, ir, routing; fail: lvs wells (unfilled blocked sites), clock slew 41 pins, 3 data pins at 322.9 ps, levels, record, and bench-based groups on uncommitted bench changes"
+top-15,top,grt,-13.69,-99.35,11.85,0,,,"a BUFx12 for each SRAM clock pin fed from its nearest leaf's branch, 10% slew margin in repair_design; TT clock slew by estimate 58.9 ps worst, 0 pins over 60"
+top-15,top,route,2.19,0,4.07,0,0,,"0 router violations after the first session's passes; blockages lifted before the fill (184); extracted setup and hold met"
+top-15,top,signoff,2.19,0,4.07,,0,83931,"signoff run before the ECO: SIGNOFF FAIL; data slew and LVS wells now pass (their pending rows emptied), clock slew 61.6 ps at 9 pins at TT (was 158.6 at 41), levels read before the tile's run had written its report; 25 checks pass"
+top-15,top,eco,4.85,0,5.23,,0,,"clock-slew ECO: TT list of 13 pins over 54 ps, 2 BUFx12 splitting the combiner's beat clock and the refiner's adopt clock leaves; 78 hold buffers to the 12 ps margin, 2 resized; 162 nets rerouted to 0 violations in 4 passes; TT clock slew worst 45.1 ps at 6_final"

@@ -1,10 +1,76 @@
-# Timing ECO on the routed database: setup at SS and hold at FF on the
-# extracted parasitics, then an incremental route of the changed nets.
-# A routed database that meets both passes through unchanged.
+# Timing ECO on the routed database: clock pins near the TT slew limit,
+# setup at SS and hold at FF on the extracted parasitics, then an
+# incremental route of the changed nets. A routed database with nothing to
+# mend passes through unchanged.
 source flow/common/level.tcl
 load_stage $build/5_2_route.odb
 read_spef -corner ss $build/5_2_route.spef
 read_spef -corner ff $build/5_2_route.spef
+
+# Clock pins within 10% of the TT slew limit (flow/common/clock_slew.tcl)
+set slow_clock_pins {}
+set stream [open $build/reports/clock_slew_tt.txt]
+foreach line [split [string trim [read $stream]] \n] {
+  if {$line ne ""} {
+    lappend slow_clock_pins [lindex $line 0]
+  }
+}
+close $stream
+
+# A slow pin's sinks that lie nearer the slow pins' centre than the
+# driver move to a new buffer at that centre, so the long clock wire to
+# them carries one buffer input instead of several pins.
+proc split_clock_sinks {pin_names} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set groups [dict create]
+  foreach name $pin_names {
+    set split [string last / $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  set index 0
+  dict for {net_name iterms} $groups {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      incr x [[$iterm getBBox] xCenter]
+      incr y [[$iterm getBBox] yCenter]
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    set driver_x [[$driver getBBox] xCenter]
+    set driver_y [[$driver getBBox] yCenter]
+    set buffer [odb::dbInst_create $block $master clkbuf_eco_$index]
+    set new_net [odb::dbNet_create $block clknet_eco_$index]
+    $new_net setSigType CLOCK
+    set moved 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      set pin_x [[$iterm getBBox] xCenter]
+      set pin_y [[$iterm getBBox] yCenter]
+      if {abs($pin_x - $x) + abs($pin_y - $y) < abs($pin_x - $driver_x) + abs($pin_y - $driver_y)} {
+        $iterm disconnect
+        $iterm connect $new_net
+        incr moved
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: $moved sinks of $net_name moved to [$buffer getName]"
+    incr index
+  }
+}
 
 # Master, place and orientation of every cell
 proc cell_state {} {
@@ -18,8 +84,8 @@ proc cell_state {} {
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup %.2f ps, hold %.2f ps" $setup_before $hold_before]
-if {$setup_before >= 0 && $hold_before >= 0} {
-  puts "eco: both met, no change"
+if {$setup_before >= 0 && $hold_before >= 0 && [llength $slow_clock_pins] == 0} {
+  puts "eco: both met and no slow clock pin, no change"
 } else {
   # Placement and masters ahead of the repair
   set block [ord::get_db_block]
@@ -32,6 +98,7 @@ if {$setup_before >= 0 && $hold_before >= 0} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
+  split_clock_sinks $slow_clock_pins
 
   # scan_en is freed for the repair, as in the earlier stages.
   unset_case_analysis [get_ports scan_en]

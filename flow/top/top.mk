@@ -99,8 +99,12 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route_drt.odb flow/common/detail_ro
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/common/extract.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_extract.log
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl \
-  flow/common/fill.tcl $(TOP_ROUTE_TCL)
+$(TOP_BUILD)/reports/clock_slew_tt.txt: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef \
+  flow/common/clock_slew.tcl $(TOP_ROUTE_TCL) $(TOP_TILE_VIEWS)
+	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/clock_slew.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_clock_slew.log
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(TOP_BUILD)/reports/clock_slew_tt.txt \
+  flow/common/eco.tcl flow/common/fill.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_eco.log
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_3_eco.odb \
