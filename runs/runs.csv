@@ -38,3 +38,5 @@ top-15,top,grt,-13.69,-99.35,11.85,0,,,"a BUFx12 for each SRAM clock pin fed fro
 top-15,top,route,2.19,0,4.07,0,0,,"0 router violations after the first session's passes; blockages lifted before the fill (184); extracted setup and hold met"
 top-15,top,signoff,2.19,0,4.07,,0,83931,"signoff run before the ECO: SIGNOFF FAIL; data slew and LVS wells now pass (their pending rows emptied), clock slew 61.6 ps at 9 pins at TT (was 158.6 at 41), levels read before the tile's run had written its report; 25 checks pass"
 top-15,top,eco,4.85,0,5.23,,0,,"clock-slew ECO: TT list of 13 pins over 54 ps, 2 BUFx12 splitting the combiner's beat clock and the refiner's adopt clock leaves; 78 hold buffers to the 12 ps margin, 2 resized; 162 nets rerouted to 0 violations in 4 passes; TT clock slew worst 45.1 ps at 6_final"
+top-15,top,signoff,4.85,0,5.23,,0,83931,"signoff run on the ECO database (commit f9b76bd): SIGNOFF OPEN, 28 checks pass, only levels open (tile OPEN on mutants); clock slew, data slew, LVS wells pass; power 112.56 mW"
+tile-15,tile,signoff,12.14,0,2.88,,0,7490.2,"signoff run with the tile bench on the tile-10 layout: SIGNOFF OPEN, 26 checks pass, mutants 25 of 30 (bar 26) open; tile power 10.94 mW on its own workload"
