@@ -3,8 +3,9 @@ Design review
 
 This table keeps every fault that the reviews of the design showed, with the
 failing case, its severity, the fix and the test or run that covers it. R1 to
-R11 come from the first review, R12 to R17 from the second, and D1 to D6 are
-the designers' own findings.
+R11 come from the first review, R12 to R17 from the second, and D1 to D8 are
+the designers' own findings. Tile runs are those of the tile's own testbench
+(``make bench-tile``), named by their case in ``tests/cases/tile``.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,8 @@ the designers' own findings.
        registers, ``cse_tile_cfg`` and the entry-gate logic run on the
        ungated clock, and a ``cfg_`` write opens the entry gate. The minimum
        reset length covers the reset pipeline and the gate latency.
-     - ``tb/reset_x``, ``config``, ``idle``, ``reset_min``
+     - ``tb/reset_x``, ``config``, ``idle``, ``reset_min``, tile runs
+       ``reset`` and ``reset_min``, ``make gating-sim``
    * - R2
      - A tile masked, or the search switched off, at a block boundary loses
        its last walk and end-of-block beat. The combiner then waits forever
@@ -36,7 +38,7 @@ the designers' own findings.
        carry the tile and root masks, end-of-block beats are counted against
        each block's own mask, and the S3 gates follow the mask with the
        data's delay.
-     - ``partial``, ``idle``
+     - ``partial``, ``idle``, tile runs ``masks`` and ``idle``
    * - R3
      - With a threshold factor of 0 a block yields 76 beats per tile, and
        ``bc_ready`` fell only with a full FIFO, one block too late. The next
@@ -134,7 +136,7 @@ the designers' own findings.
        packet.
      - high
      - The entry gate stays open until all four credits are back.
-     - ``partial``
+     - ``partial``, tile run ``backpressure``, ``make gating-sim``
    * - R14
      - Running sums survived a new search or a fabric reset and mixed old
        periods into new reports.
@@ -211,6 +213,27 @@ the designers' own findings.
      - The spine has a 12 um routing channel above and below the SRAMs,
        which sit at its middle height (72 um spine, die 293.8 um tall).
      - runs top-10 and top-11 (placed overflow 1,998)
+   * - D7
+     - The specification opened a tile's entry gate while the tile's mask
+       bit and the search enable were set. The RTL (``cse_tile_cfg``) opens
+       it from field 0 of each block instead, so the gate is shut between
+       the blocks of a running search. A test written from the old text
+       would expect a clock between blocks that the tile never has.
+     - low
+     - The RTL is kept. The specification now gives the RTL's rule (under
+       *Clock gating*): reset, a write to the tile, field 0, a block in
+       flight, the walk, and a beat or credit outstanding.
+     - ``make gating-sim``, tile runs ``masks``, ``idle`` and
+       ``backpressure``
+   * - D8
+     - The specification gave minimum lengths for the two reset pins of the
+       top but none for a tile's ``core_rst_n``, so a tile bench could not
+       know how short a reset the tile must survive.
+     - low
+     - The specification gives one core cycle, from the RTL: the tile
+       registers its pin once and every gate enable includes that register,
+       so the next edge clears every flop.
+     - tile run ``reset_min`` (8-cycle resets, not yet one cycle)
 
 Bench runs are named by their ``+test`` argument. ``tb/reset_x`` is the
 four-state reset simulation, and the two floorplan checks run on the placed

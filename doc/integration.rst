@@ -10,7 +10,7 @@ ports, all signal pins on its west edge. What the ports carry (packets,
 registers, result words, reset behaviour) is specified in
 ``doc/interface.rst``.
 
-The design is **not signed off**. Both levels end their sign-off runs with
+The design is **not signed off**. Both levels' last sign-off runs ended
 SIGNOFF OPEN, and the open items are listed under *Status* at the end.
 Each measured figure appears once, in a table that names the run that
 produced it (``runs/runs.csv``), so that a rebuilt layout changes one place.
@@ -21,8 +21,8 @@ Outline and pins
 =============  ====================  =======
 item           value                 run
 =============  ====================  =======
-outline        285.714 x 293.760 um  top-13
-area           83,931 um²            top-13
+outline        285.714 x 293.760 um  top-15
+area           83,931 um²            top-15
 tile outline   67.662 x 110.700 um   tile-10
 =============  ====================  =======
 
@@ -54,7 +54,7 @@ group (north to south)                                          pins  edge  laye
 
 For example, ``smp_data[31]`` is at y = 166.476 um and ``smp_data[0]`` at
 157.548 um, and ``core_clk`` is at 146.604 um. The positions were read from
-``build/top/6_final.odb`` of run top-13.
+the routed top of run top-15.
 
 Supplies
 --------
@@ -94,24 +94,26 @@ spends that budget inside itself: 0.5% inside a tile, from its M6 pins to
 its cells, and 1.5% at the top, from the M9 points to the tiles' pins and
 the top's cells. The drops of the two levels add. Sign-off treats the M9
 points as ideal sources, so whatever the bumps and the package drop is the
-modem's to budget on top of this. The loads are the top's cells at their
-workload activity at TT, each tile at the 10.69 mW of its own workload run
-(tile-10), and the SRAMs at the planning figures of 0.8 mW for a 256x32 and
-1.2 mW for a 256x64. Sign-off states the drop against the 0.70 V supply of
-the typical corner.
+modem's to budget on top of this. The SRAMs draw the planning figures of
+0.8 mW for a 256x32 and 1.2 mW for a 256x64, and the cells their workload
+activity at TT. Sign-off states the drop against the 0.70 V supply of the
+typical corner.
 
-=====  =====================  =========================  ========================  ======
-rail   tile, limit 0.5%       top, limit 1.5%            engine (sum)              run
-=====  =====================  =========================  ========================  ======
-VDD    0.113% (0.79 mV)       1.079% (7.55 mV)           1.19% (8.34 mV)           tile-10, top-13
-VSS    0.119% (0.83 mV)       0.700% (4.90 mV)           0.82% (5.73 mV)           tile-10, top-13
-=====  =====================  =========================  ========================  ======
+=====  =====================  =========================  ========================
+rail   tile, limit 0.5%       top, limit 1.5%            engine (sum)
+=====  =====================  =========================  ========================
+VDD    0.119% (0.83 mV)       1.166% (8.16 mV)           1.28% (8.99 mV)
+VSS    0.126% (0.88 mV)       0.814% (5.70 mV)           0.94% (6.58 mV)
+=====  =====================  =========================  ========================
 
-The sum adds the worst point of each level, so it is an upper bound. The top's
-worst ``VDD`` point is a clock buffer in the spine (x = 98.6, y = 145.0 um),
-not a tile pin. Measured against the 0.63 V of the slow corner, the worst
-rail's 8.34 mV is 1.32%. The engine thus uses about 60% of its 2% on
-``VDD`` and about 40% on ``VSS``.
+The tile figures are from tile-15 and the top figures from top-15 after its
+ECO, with every tile at the 10.94 mW of the tile's own workload run. The sum
+adds the worst point of each level, so it is an upper bound. The top's worst
+``VDD`` point is in the spine (x = 91.5, y = 170.9 um), not at a tile pin.
+Measured against the 0.63 V of the slow corner, the worst rail's 8.99 mV is
+1.43%. The engine thus uses about 65% of its 2% on ``VDD`` and about 47% on
+``VSS``. Every IR figure is an estimate, since the SRAMs draw a planning
+figure.
 
 Clocks
 ------
@@ -143,8 +145,8 @@ that at the S3 registers that feed them.
 ================  ==========  ==========  ==========  ======
 clock             SS          TT          FF          run
 ================  ==========  ==========  ==========  ======
-``core_clk``      618 ps      459 ps      370 ps      top-13
-``fab_clk``       138 ps      102 ps      82 ps       top-13
+``core_clk``      602 ps      446 ps      358 ps      top-15
+``fab_clk``       138 ps      102 ps      82 ps       top-15
 ================  ==========  ==========  ==========  ======
 
 Resets
@@ -214,7 +216,8 @@ combination: the functional mode's timing stands for capture, except at the
 reset synchronizers, which ``scan_mode`` bypasses.
 
 Every flop is an ASAP7 SDFH scan flop. Its only output is QN, so a chain
-inverts at each flop, and a chain of odd length returns its input inverted.
+inverts at each flop. Each core chain of the top ends in a ``chain_end``
+register whose port is driven through an inverter, which inverts once more.
 There are 17 chains. Chain c of 0 to 7 enters at ``scan_in[c]``, runs through
 chain c of tiles 0, 1, 2 and 3 (the north row, west to east), then through
 its share of the top's core flops, and leaves at ``scan_out[c]``. Chains 8 to
@@ -230,17 +233,20 @@ between the tiles can cause no hold race. The latches add no shift cycle.
 =================  ==========  ===========  ==========  =========  ========
 chains             clock       tile chain   top flops   length     inverts
 =================  ==========  ===========  ==========  =========  ========
-0, 1, 8, 9         core_clk    591          421         2,785      yes
-2 to 7, 10 to 15   core_clk    590          421         2,781      yes
+0, 1               core_clk    591          421         2,785      no
+2, 3               core_clk    590          421         2,781      no
+4 to 7             core_clk    590          420         2,780      yes
+8, 9               core_clk    591          420         2,784      yes
+10 to 15           core_clk    590          420         2,780      yes
 16                 fab_clk     --           368         368        no
 =================  ==========  ===========  ==========  =========  ========
 
-The lengths are those of ``build/top/scan_chains.txt`` and
-``build/tile/scan_chains.txt`` (tile-10, top-13), where a tile chain counts
-four times. ``make check-scan`` shifted patterns through all 17 chains of
-the routed netlists (44,880 flops, tree of commit c28bbaf) and found these
-lengths and inversions. A load of the longest chain takes 2,785 cycles,
-13.9 us at 200 MHz.
+The lengths are those of the chain files of tile-10 and top-15, where a tile
+chain counts four times. ``make check-scan`` walked every chain in the routed
+netlists and then shifted patterns through all 17 (44,868 flops, tree of
+commit f52732b). It found the order of the chain files, a lockup latch after
+every tile, and these lengths and inversions. A load of the longest chain
+takes 2,785 cycles, 13.9 us at 200 MHz.
 
 Hand-off files
 --------------
@@ -252,56 +258,81 @@ single typical Liberty view, but no layout. The modem must supply the
 memories and merge their layout, and every timing figure through an SRAM
 rests on the typical view with a 10% derate, so it is an estimate.
 
-=========================  ===============================================================  ==========================
-view                       contents                                                         corner
-=========================  ===============================================================  ==========================
-GDS                        ``cse_top`` with the eight tiles' layout merged in, the five     --
-                           SRAMs as black boxes
-LEF abstract               outline, signal pins on M4, supply pins on M8 and M9,            --
+=========================  ======================================================  ==========================
+file                       contents                                                corner
+=========================  ======================================================  ==========================
+``cse_top.gds``            ``cse_top`` with the eight tiles' layout merged in,     --
+                           the five SRAMs as black boxes
+``cse_top.lef``            outline, signal pins on M4, supply pins on M8 and M9,   --
                            M1 to M7 obstructed
-Liberty                    timing model of ``cse_top``, one file a corner, written          SS (0.63 V, 100 C) and
-                           without input drivers                                            FF (0.77 V, 0 C)
-netlists                   routed ``cse_top`` (tiles as instances) and routed ``cse_tile``  --
-SPEF                       each level's extracted parasitics                                one RC corner, used at SS,
-                                                                                            TT and FF
-SDC                        ``cse_top`` in ``func`` and in ``shift``                         --
-=========================  ===============================================================  ==========================
+``cse_top_ss.lib``,        timing model of ``cse_top``, one file a corner,         SS (0.63 V, 100 C),
+``cse_top_ff.lib``         written without input drivers                           FF (0.77 V, 0 C)
+``cse_top.v``,             routed ``cse_top`` (tiles as instances) and routed      --
+``cse_tile.v``             ``cse_tile``
+``cse_top_ss.spef``,       each level's extracted parasitics, the tile's for       SS and FF, copies of one
+``cse_top_ff.spef``,       every instance                                          RC corner
+``cse_tile_ss.spef``,
+``cse_tile_ff.spef``
+``cse_top_func.sdc``,      ``cse_top`` in ``func`` and in ``shift``, resolved on   --
+``cse_top_shift.sdc``      the routed top
+``MANIFEST``               each file's source, size and SHA-256, and the commit    --
+=========================  ======================================================  ==========================
 
 The extraction has one set of RC rules, so the slow and the fast corners
 see the same wire capacitance. For a flat analysis the tile's SPEF applies
 to all eight instances.
 
+``make check-handoff`` compares every port arc of each Liberty with the same
+arc timed flat on the hand-off netlists and SPEF, and passes when they agree
+within 5 ps. On the views of run top-14 (written from the tree of commit
+86cbc65 with local changes) every arc agreed within 0.6 ps. The worst arcs, taken
+from the flat timing:
+
+============  ===============  =========  =========
+link          arc              SS (ps)    FF (ps)
+============  ===============  =========  =========
+sample        setup            149.1      75.9
+sample        hold             46.6       34.7
+sample        clock to output  279.4      155.9
+result        setup            119.5      59.1
+result        hold             54.7       39.9
+result        clock to output  297.4      162.0
+AFC           setup            103.8      54.3
+AFC           hold             60.5       42.3
+AFC           clock to output  280.0      152.5
+scan          clock to output  1,031.7    643.5
+============  ===============  =========  =========
+
+The core chains' ``scan_out`` clock-to-output at SS is 1,031.7 ps, from the
+QN of ``chain_end`` through four ``BUFx6f`` and the port inverter. That is
+longer than a core period, but it matters only in shift, where the clock is
+5 ns. ``scan_en``, ``scan_mode`` and ``scan_in[15:0]`` have no arc in either
+view. The views have not yet been written from top-15.
+
 Status
 ------
 
-The last whole sign-off runs ended SIGNOFF OPEN for ``cse_tile`` (tile-10,
-mutants in tile-11) and for ``cse_top`` (top-13), and every miss stands in
-``signoff/pending``. At the top, routing (no router violation), DRC (0 on 174
-of the die's 870 windows, with the stock-class markers not judged), LVS
-(metal and vias traced to the cells' pins, as ASAP7 has no LVS deck), the
-IR drop above, setup at every corner, crossings, electrical limits,
-coverage and the gate-level testbench pass. The tile passes every check but
-the mutant bar. What stays open:
+The last whole sign-off runs were tile-15 (tree of commit f52732b) and
+top-15 after its clock-slew ECO (tree of commit f9b76bd), and both ended
+SIGNOFF OPEN. The tile passes every check but the mutant bar. The top passes
+28 checks, among them setup and hold at every corner (+4.85 ps at SS,
++5.23 ps at FF), clock slew (39.0 ps at TT against 60 ps), port skew (11.1 ps
+at SS against 47.2 ps), routing with no router violation, DRC (0 on 174 of
+the die's 870 windows, with the stock-class markers not judged), LVS, the IR
+drop above, crossings, ``rtl`` and ``equiv``, coverage, mutants (27 of 30) and
+the gate-level testbench. What stays open:
 
-==========================================================  =======================================  ======
+==========================================================  =======================================  =======
 item                                                        figure                                   run
-==========================================================  =======================================  ======
-hold at FF, top                                             -2.4 ps on 3 of 15,229 endpoints         top-13
-core clock port skew at SS, top                             69.5 ps against 47.2 ps, 8 of 16 port    top-13
-                                                            registers
-clock slew at TT, top                                       180 ps against 60 ps on 36 clock pins    top-13
-top layout against the RTL (``rtl``)                        2,713 of 6,984 registers' next states    top-13
-                                                            unmatched
-top layout against synthesis (``equiv``)                    differs only at the tiles' 48 scan       top-13
-                                                            inputs
-tile mutants                                                25 of 30 caught against 26               tile-11
-levels (the top judged with its tiles)                      open while the tile is OPEN              top-13
-==========================================================  =======================================  ======
+==========================================================  =======================================  =======
+tile mutants                                                25 of 30 caught against 26               tile-15
+levels (the top judged with its tiles)                      open while the tile is OPEN              top-15
+==========================================================  =======================================  =======
 
-The testbench checks the combiner and AFC results against the reference
-model bit for bit, and all 24 of its gate-level runs pass on the routed
-netlists of both levels (``gatesim``, tile-10 and top-13). The top's own
-cells are twice the first estimate (see the specification under *Cells and
-flops*), and its tree adds about 150 delay buffers to meet the tiles'
-insertion delay. Power, clock gating and the SLVT share are recorded in
-``doc/power.rst``.
+LVS traces the metal and vias to the cells' pins, since ASAP7 has no LVS
+deck. The testbench checks the combiner and AFC results against the
+reference model bit for bit, and all 24 of its gate-level runs pass on the
+routed netlists (``gatesim``, top-15). The top's own cells are twice the
+first estimate (see the specification under *Cells and flops*), and its tree
+adds about 160 delay buffers to meet the tiles' insertion delay. Power,
+clock gating and the SLVT share are recorded in ``doc/power.rst``.

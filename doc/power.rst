@@ -9,9 +9,11 @@ and one root. The targets are ratios to full load: idle at most 15% and
 partial at most 30%. The same layouts give the clock-gating share (at least
 90% of flops behind a gate) and the SLVT share (at most 28% of cells).
 
-Every figure below rests on the routed tile of run tile-10 and the routed
-top of run top-13. Each figure appears once, in the tables, so that a
-rebuilt layout changes one place.
+The power figures rest on the routed tile of run tile-10 and the routed top
+of run top-13, and have not yet been measured again on top-15. The
+clock-gating and SLVT shares come from the routed top of top-15 before its
+ECO, which then added 78 hold buffers and two clock buffers. Each figure
+appears once, in the tables, so that a rebuilt layout changes one place.
 
 Measurement
 -----------
@@ -84,50 +86,51 @@ stays below one tile's full-load power, since six tiles and two roots are
 gated and the top is not. The check compares the two: 2.85 mW against
 10.90 mW for the largest tile, which passes.
 
-The tile's own sign-off run (tile-10) gives 10.69 mW at TT for a tile alone
-on the same workload, which agrees with the tiles in the engine run.
+The tile's own sign-off run gave 10.69 mW at TT for a tile alone on the
+top's workload (tile-10), which agrees with the tiles in the engine run. Its
+own testbench's workload gives 10.94 mW on the same layout (tile-15).
 
 Clock gating
 ------------
 
 ``make check-gating`` counts the flops with a clock gate between them and
-the clock port, on the routed netlists (tree of commit c28bbaf).
+the clock port, on the routed netlists (tree of commit f52732b).
 
 ==================  =======  =======  =======  ======  =============
 level               flops    gated    ungated  share   layout
 ==================  =======  =======  =======  ======  =============
 tile                4,722    4,640    82       98.3%   tile-10
-top                 7,104    6,804    300      95.8%   top-13
-engine (8 tiles)    44,880   43,924   956      97.9%   tile-10, top-13
+top                 7,092    6,776    316      95.5%   top-15
+engine (8 tiles)    44,868   43,896   972      97.8%   tile-10, top-15
 ==================  =======  =======  =======  ======  =============
 
 The tile's 82 ungated flops are the ``cfg_`` port registers and
 ``cse_tile_cfg`` with ``bc_ready`` (53), the T1 registers of the replica and
-block-field lines (28) and the reset register. The top's 300 are control
+block-field lines (28) and the reset register. The top's 316 are control
 state that must follow every beat and reset: valid bits, state machines,
 pointers and fill counts of the candidate buffers and link FIFOs, the
 combiner's outstanding end-of-block counts, the refiner's sequencer, and the
-synchronizers, 261 of them on ``core_clk`` and 39 on ``fab_clk``.
+synchronizers, 277 of them on ``core_clk`` and 39 on ``fab_clk``.
 
 SLVT share
 ----------
 
 ``make check-slvt`` counts the standard cells of each Vt on the routed
-netlists, leaving out taps, fill and decaps (tree of commit c28bbaf).
+netlists, leaving out taps, fill and decaps (tree of commit f52732b).
 
 ==================  =======  =======  =====  ======  ===============
 level               cells    LVT      SLVT   share   layout
 ==================  =======  =======  =====  ======  ===============
 tile                33,723   33,414   309    0.9%    tile-10
-top                 38,103   34,948   3,155  8.3%    top-13
-engine (8 tiles)    307,887  302,260  5,627  1.8%    tile-10, top-13
+top                 39,837   35,783   4,054  10.2%   top-15
+engine (8 tiles)    309,621  303,095  6,526  2.1%    tile-10, top-15
 ==================  =======  =======  =====  ======  ===============
 
 In the tile, every SLVT cell comes from timing repair, because the tile's
 synthesis maps to LVT alone. The top's synthesis loads both Vts and has no
-SLVT don't-use list, so it already maps 4,333 of its 32,441 cells to SLVT
-(``build/top/1_synth_stat.txt``, top-13). Both levels stay far below the
-limit.
+SLVT don't-use list, so it already maps 5,184 of its 32,661 cells to SLVT
+(``build/top/1_synth.v`` of top-15), and placement and repair bring that to
+4,054 of 39,837. Both levels stay far below the limit.
 
 What the figures leave out
 --------------------------

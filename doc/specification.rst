@@ -27,7 +27,7 @@ sample rate                            7.68 Msps, 138.02 core cycles a sample
 hypotheses                             8 tiles, -35 to +35 kHz in 10 kHz steps
 roots                                  3, 256 taps of 4-bit I/Q each
 lanes per tile                         5 timing positions a block
-cells (estimate)                       26,000 per tile, 16,000 in the top
+cells (synthesis)                      31,078 per tile, 32,661 in the top
 SRAMs                                  three 256x32, two 256x64
 =====================================  ====================================
 
@@ -237,6 +237,17 @@ The longest chain is 14.8 ns. We set the minimum length of both reset pins to
 between the clocks and for the pin's own edges. The testbench applies resets
 of exactly 20 ns.
 
+A tile's ``core_rst_n`` pin is synchronous to ``core_clk``. The tile
+registers it once on the ungated clock, and the enable of every clock gate in
+the tile, the entry gate and each gate below it, includes that registered
+reset. A pin that is low at one rising edge of ``core_clk`` therefore opens
+every gate for the next edge, and that edge clears every flop with a reset.
+The tile's pin must be low for at least **one core cycle**, with its setup and
+hold to ``core_clk`` met, and the tile leaves reset one cycle after the pin
+rises. In the engine the pin comes from the second register of the top's
+reset pipeline, so a tile's reset lasts as long as the top's synchronized core
+reset, about 21 core cycles for a 20 ns reset at the top's pin.
+
 Tile
 ----
 
@@ -312,21 +323,37 @@ Clock gating
 ~~~~~~~~~~~~
 
 Each tile has one clock gate at its clock entry and, below it, gates for each
-lane and root, the hand-off bank, the energy unit and the FIFO. The entry gate
-is open while any of these holds:
+lane and root, the hand-off bank, the energy unit and the FIFO. The entry
+gate's enable is formed in ``cse_tile_cfg`` on the ungated clock, and the gate
+passes the next clock edge while any of these holds:
 
-* the tile's bit in the tile mask and the search enable are set,
-* the tile is in reset,
-* a ``cfg_`` write addresses the tile,
-* the tile is busy: a block in flight, a full hand-off bank, a walk, a beat
-  not yet sent, or a credit not yet returned.
+* the tile's registered reset is asserted,
+* the registered ``cfg_`` write of this cycle addresses the tile
+  (``cfg_tile`` equal to ``tile_id``),
+* field 0 of a block is in the T1 registers,
+* a block is in flight, from field 0 until the last lane has finished
+  pass 1,
+* the energy walk is running or is writing a beat into the FIFO,
+* the FIFO holds a beat or a credit has not yet come back.
 
-The ``cfg_`` port registers, ``cse_tile_cfg`` and the entry gate's enable
-logic are on the ungated clock. A masked tile thus finishes its last block,
-sends its end-of-block beat and gets all its credits back before its clock
-stops. ``cse_lane_seq`` computes each lower gate enable one cycle ahead and
-registers it beside its gate, so the enable path is short. Every gate is a
-``cse_clock_gate`` with its test enable on ``scan_en``.
+The tile does not read the tile mask or the search enable for its gate. The
+top sends the block fields only to the tiles in the block's tile mask (the S3
+gates), so field 0 is what opens a tile for a block. Between blocks of a
+running search, once the walk has ended, the FIFO is empty and all four
+credits are back, the entry gate is shut until the next block's field 0
+arrives. For example, with the search on and every tile enabled, the entry
+gate closes once the last beat of a block's walk has been sent and its credit
+has come back, and opens again at the next field 0, which arrives at least
+eight cycles ahead of that block's first sample.
+
+The ``cfg_`` port registers, ``cse_tile_cfg``, the reset register and the T1
+registers of the field and replica lines are on the ungated clock, so a
+write, a reset or a new block always reaches the tile. A masked tile thus
+finishes its last block, sends its end-of-block beat and gets all its credits
+back before its clock stops. ``cse_lane_seq`` computes each lower gate enable
+one cycle ahead and registers it beside its gate, so the enable path is
+short. Every gate enable in the tile also includes the tile's reset. Every
+gate is a ``cse_clock_gate`` with its test enable on ``scan_en``.
 
 Top units
 ---------
@@ -709,27 +736,43 @@ the tiles' outer edges.
 Tile outline
 ~~~~~~~~~~~~
 
-The outline is set from the first synthesis at 62% utilization, counted after
-the scan swap, because SDFHx1 (0.3645 um²) is 25% larger than DFFHQNx1
-(0.2916 um²). Its height is a whole number of 0.54 um row pairs, so that the
-MX copy keeps its rails. From the cell estimate under *Budgets*:
+The outline is set from synthesis at 62% utilization, counted after the scan
+swap, because SDFHx1 (0.3645 um²) is 25% larger than DFFHQNx1 (0.2916 um²).
+Its height is a whole number of 0.54 um row pairs, so that the MX copy keeps
+its rails, and its aspect stays that of the first plan, 65 by 105.8 um. The
+plan's hand count gave the first outline, and the synthesized tile replaced
+it (``build/tile/logs/2_floorplan.log`` of tile-10):
 
-==============================================  =========================
-item                                            estimate
-==============================================  =========================
-4,600 flops after the scan swap                 1,680 um²
-21,400 other cells at about 0.12 um² each       2,570 um²
-cell area                                       4,250 um²
-outline at 62%                                  6,850 um²
-height, 196 row pairs                           105.84 um
-width                                           65 um
-==============================================  =========================
+=============================  ===========================  ==================================
+item                           plan (hand count)            built (tile-10)
+=============================  ===========================  ==================================
+flops after the scan swap      4,600, 1,680 um²             4,722, 1,721 um²
+other cells                    21,400 at about 0.12 um²,    26,356 at about 0.11 um²,
+                               2,570 um²                    2,899 um²
+cell area                      4,250 um²                    4,620 um²
+core at 62%                    6,850 um²                    7,454 um²
+height                         196 row pairs, 105.84 um     204 row pairs, 110.16 um core,
+                                                            110.70 um die
+width                          65 um                        1,253 sites, 67.662 um
+=============================  ===========================  ==================================
 
-The die is then 4 x 65 + 3 x 5 = 275 um wide and 2 x 105.84 + 72 = 283.7 um
-tall. The tile columns start at x = 0, 70, 140 and 210 um. The south row
-spans y = 0 to 105.84 um, the spine 105.84 to 177.84 um and the north row
-177.84 to 283.68 um. The tile that was built is 67.662 x 110.7 um, which
-makes the die 285.7 x 293.8 um.
+The die is four tiles and three channels wide, and two tiles and the spine
+tall:
+
+=============  ===================================  ==========================================
+item           plan                                 built (top-13)
+=============  ===================================  ==========================================
+tile pitch     70 um                                72.672 um, channel 5.010 um
+width          4 x 65 + 3 x 5 = 275 um              4 x 67.662 + 3 x 5.010 = 285.714 um
+height         2 x 105.84 + 72 = 283.7 um           2 x 110.70 + 72.36 = 293.76 um
+tile columns   x = 0, 70, 140, 210 um               x = 0, 72.672, 145.344, 218.016 um
+south row      y = 0 to 105.84 um                   y = 0 to 110.70 um
+spine          y = 105.84 to 177.84 um              y = 110.70 to 183.06 um
+north row      y = 177.84 to 283.68 um              y = 183.06 to 293.76 um
+=============  ===================================  ==========================================
+
+The tile pitch is a whole number of M5 tracks, so that every tile's pins stay
+on the top's tracks, and the channel takes up the rounding.
 
 Spine
 ~~~~~
@@ -860,7 +903,9 @@ transparent while the clock is low, so the next tile captures the previous
 tile's last bit half a cycle late and the clock arrival difference between
 the two tiles cannot cause a hold race. The scan ports are in the RTL of both
 levels, with ``scan_out`` tied low there and stitched by the flow. At 200 MHz
-a load of the longest chain takes about 13 us.
+a load of the longest chain takes about 13 us. The built chains hold 590 or
+591 flops in a tile (tile-10), 2,780 to 2,785 on the top's core chains and 368
+on the fabric chain (top-15), and the integration notes list each.
 
 Budgets
 -------
@@ -892,39 +937,135 @@ The workload run measures the figure (``bench_position_cycles``, at most 138).
 Cells and flops
 ~~~~~~~~~~~~~~~
 
-These are estimates by hand count at five lanes, to be replaced by the first
-synthesis.
+The plan started from a hand count at five lanes: 26,000 cells in a tile and
+16,000 of the top's own, 224,000 in the engine. Synthesis gives more at both
+levels for the same function. The synthesis counts come before the scan
+swap, hold repair and the clock trees, and the routed counts leave out taps,
+fill and decaps.
 
-==================================================  =======  ========
-tile unit                                           flops    cells
-==================================================  =======  ========
-lanes: 15 MACs (accumulators, halves, sum stage)    1,850    12,600
-and 5 lane input registers
-hand-off bank                                       1,260    2,900
-energy (two squarers, compare, beat assembly)       300      3,000
-rotator (start phase, table, products, rounding)    280      2,800
-candidate FIFO and link                             580      1,200
-lane sequencer, configuration, ports, gates         330      1,500
-buffers and timing repair                                    2,000
-**tile**                                            4,600    26,000
-==================================================  =======  ========
+=====================  ========  ============  ==================  ==============
+level                  plan      synthesis     placed and routed   run
+=====================  ========  ============  ==================  ==============
+tile                   26,000    31,078        33,723              tile-10
+top, own cells         16,000    32,661        39,917              top-15
+engine                 224,000   281,285       309,701             tile-10, top-15
+=====================  ========  ============  ==================  ==============
 
-==================================================  =======  ========
-top unit                                            flops    cells
-==================================================  =======  ========
-``cse_link_rx``                                     350      900
-``cse_parser`` with the configuration queue         600      2,000
-``cse_history``                                     250      1,300
-``cse_bcast``, S1 to S3                             530      900
-``cse_cand_arb``, eight four-beat buffers           2,100    4,600
-``cse_combiner``                                    300      1,800
-``cse_refiner`` with the CORDIC and multiplier      750      3,000
-``cse_link_tx``                                     400      900
-reset synchronizers and pipeline, gates, buffers    50       600
-**top**                                             5,330    16,000
-==================================================  =======  ========
+The routed tile adds 2,080 hold buffers, most of them on scan inputs. The
+routed top adds 7,256 cells to its synthesis: hold buffers, the clock tree
+with its delay buffers for the tiles' insertion delay, and repair buffers,
+while placement first removes the synthesis buffers and sizes its own. The
+64 scan lockup latches are in the RTL from top-14 on, so synthesis counts
+them. The unit tables below come from the synthesis of top-13 (32,441
+cells), which differs from that of top-15 by the lockup latches, the chain
+end registers and the register names kept through synthesis.
 
-The engine comes to 8 x 26,000 + 16,000 = 224,000 cells.
+Tile
+^^^^
+
+The tile is synthesized flat, so only its flops can be counted by unit
+(from their names in ``build/tile/1_synth.v``). The lanes' cell count comes
+from a synthesis with modules kept (tile-05), whose flat twin gave the
+present 31,078 cells. There one lane with its three multiply-accumulates
+took 3,999 of 34,940 cells, about 3,560 when scaled to the flat count.
+
+===========================================  ==========  ===========  ==========  ==============
+tile unit                                    flops plan  flops built  cells plan  cells built
+===========================================  ==========  ===========  ==========  ==============
+lanes: 15 MACs, 5 lane input registers and   3,110       3,170        15,500      about 17,800
+the hand-off bank
+energy (two squarers, compare, beats)        300         465
+rotator (start phase, table, products)       280         264
+candidate FIFO and link                      580         591
+lane sequencer, configuration, ports         330         232
+buffers and timing repair                    --          --
+outside the lanes                            1,490       1,552        10,500      about 13,300
+**tile**                                     4,600       4,722        26,000      31,078
+===========================================  ==========  ===========  ==========  ==============
+
+The flops came out as planned, so the 5,000 extra cells are logic around
+them. Of the 31,078 cells, 4,722 are flops, 40 clock gates, 3,076
+inverters, 2,057 buffers and 21,183 other logic (tile-10). Three things that
+a hand count of the datapath leaves out make up most of the difference:
+
+* ASAP7's DFFHQNx1, and the SDFH flop that replaces it, have only a QN
+  output. A register that is read in true polarity needs an inverter, and
+  synthesis used one for every 1.5 flops.
+* High-fanout nets, such as the sample word that reaches every lane at
+  once, get buffers in synthesis. Its 2,057 buffers alone are as many as
+  the plan allowed for buffers and timing repair together.
+* Every 21-bit accumulator closes in one cycle. The stock full-adder cells
+  gave carry chains too slow for that, so adders are mapped by ABC and the
+  Kogge-Stone map (``flow/tile/config.mk``), and an adder bit costs XOR,
+  majority and prefix cells. The tile holds 5,681 XOR and XNOR cells and
+  1,675 majority cells.
+
+The first complete tile had 46,790 cells (tile-01), with 1,681 cells in
+each MAC and 10,574 in the energy unit. Its RTL was reworked to the present
+count (tile-05) before the outline was set.
+
+``LANES`` is the size lever. Scaled from tile-05, a tile has about 27,500
+cells at four lanes, 31,078 at five and about 34,600 at six. Four lanes
+would come nearest the plan but fall short of the sample rate (see
+*Throughput*), so five lanes is the smallest tile that keeps up.
+
+Top
+^^^
+
+The top keeps its modules through synthesis, so ``build/top/1_synth_stat.txt``
+(top-13) gives every unit's cells, with the clock gates, the CORDIC and the
+multiplier counted in the unit that holds them.
+
+=======================================  ======  ======  ======  ======  ==================
+top unit                                 flops   flops   cells   cells   inverters and
+                                         plan    built   plan    built   buffers, built
+=======================================  ======  ======  ======  ======  ==================
+``cse_link_rx``                          350     295     900     945     186
+``cse_parser`` with the queue            600     771     2,000   2,977   674
+``cse_history``                          250     559     1,300   4,479   727
+``cse_bcast``, S1 to S3                  530     777     900     2,243   721
+``cse_cand_arb``, 32 four-beat buffers   2,100   2,187   4,600   7,086   1,603
+``cse_combiner``                         300     814     1,800   3,458   680
+``cse_refiner``, CORDIC and multiplier   750     1,338   3,000   10,187  1,364
+``cse_link_tx``                          400     354     900     1,022   204
+reset synchronizers and pipeline,        50      9       600     44      24
+top-level buffers
+**top**                                  5,330   7,104   16,000  32,441  6,183
+=======================================  ======  ======  ======  ======  ==================
+
+The inverters and buffers explain a fifth of the top's cells, as in the
+tile. The rest of the difference sits in four units that the hand count
+underrated:
+
+* ``cse_refiner`` (+7,200) holds C1's four 21-bit I/Q halves and C2's two
+  full correlations (256 flops). One 24 by 10 multiplier in three stages
+  (2,029 cells) forms each product in three passes into a 52-bit
+  accumulator, and the CORDIC (2,325 cells) first normalizes two 46-bit
+  inputs to 22 bits. The remaining 5,833 cells are the capture window,
+  which compares unwrapped (period, position) pairs against the window and
+  the interval, the held static settings, the operand selection and the
+  rounding of the AFC word.
+* ``cse_history`` (+3,200) also forms the running input power estimate,
+  with four 8-bit squares of each sample in a pipeline, the 25-bit
+  average and a sequential multiply for T = (P_est f) << 8. For the
+  running and the next block the scheduler keeps p0 both as sample index
+  and as stream count for the tags, with pp0 and the block's last sample.
+* ``cse_cand_arb`` (+2,500) has the planned flops, 2,048 of them in the
+  buffers, but each buffer needs a 64-bit four-to-one read multiplexer and
+  the merge an eight-to-one multiplexer of 64 bits.
+* ``cse_combiner`` (+1,650) is pipelined around the SRAM read, so its
+  lookup, compare, decide and store stages each carry a 32-bit energy and
+  the 23-bit cell. The sweep adds a 40-bit saturating sum and keeps the
+  running best, and every period keeps its outstanding end-of-block counts.
+
+``cse_bcast`` also holds the ``cfg_`` port registers of all eight tiles
+(224 flops), which the plan counted in no unit, and ``cse_parser`` holds an
+eight-entry configuration queue of 52-bit words (416 flops). The links came
+out as planned.
+
+After the scan swap the top's cells fill 32.7% of the spine's rows
+(``build/top/logs/2_floorplan.log``, top-13), so the count costs no area.
+The die is set by the tiles and by the SRAMs' height in the spine.
 
 Power
 ~~~~~

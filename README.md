@@ -9,69 +9,95 @@ three 500 MHz links and the logic that feeds the tiles and combines their
 results. The specification is in [doc/specification.rst](doc/specification.rst)
 and everything visible at the ports in [doc/interface.rst](doc/interface.rst).
 
-![Routed correlator tile, 67.7 x 110.7 um](doc/images/cse_tile.png)
+![Units of the placed top (top-13): two rows of four tiles around the SRAM spine, 285.7 x 293.8 um](doc/images/cse_top_units.png)
 
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS from
-`make`.
+`make`. The last whole sign-off runs are tile-15 (tree of commit f52732b)
+and top-15 after its clock-slew ECO (tree of commit f9b76bd).
 
-* `cse_tile`: SIGNOFF OPEN (tile-10). Every check passes except the mutant
-  bar (25 of 30 caught against 26).
-* `cse_top`: run top-14 (tree of commit ce6c8d0) routed with 0 router
-  violations and no stack removed, and its whole `signoff run` on the
-  workspace gave SIGNOFF FAIL. Passed there: setup +6.9 ps, hold +2.0 ps,
-  port skew, equivalence with synthesis, the comparison with the RTL
-  (`rtl`), crossings, DRC, IR drop, routing. Failed: LVS wells (the
-  placement blockages under the rail stacks leave unfilled sites that cut
-  the wells), clock slew at 41 pins (158.6 ps against 60), 3 data pins at
-  322.9 ps against 320 ps, `levels` (tile OPEN), and the record figures.
-  The bench, gate simulation and mutants failed there on testbench changes
-  that are not in this commit; the committed bench passed them at top-13.
-  Own checks on top-14: flat timing PASS; scan shift FAIL on the 16 core
-  chains (the new chain end registers, whose expected length and inversion
-  the check does not yet know).
+* `cse_tile`: SIGNOFF OPEN (run tile-15, the tile's own testbench on the
+  layout of tile-10). Every check passes except the mutant bar, 25 of 30
+  caught against 26.
+* `cse_top`: SIGNOFF OPEN (run top-15). 28 checks pass, among them setup
+  (+4.85 ps at SS), hold (+5.23 ps at FF), clock slew and port skew, the
+  comparison with the RTL (`rtl`) and with synthesis (`equiv`), crossings,
+  DRC, LVS, IR drop, routing, the testbench on RTL and netlists, coverage
+  and the mutants (27 of 30). Only `levels` is open, because the tile is.
+* Own checks on top-15 (before its ECO) and tile-10: scan shift, clock
+  gating, SLVT share and broadcast latency pass. Flat timing, the power
+  ratios and the hand-off views were last measured on top-13 and top-14
+  (below).
 
-Figures of run top-13 below stand where top-14 has not replaced them.
+### Targets
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock setup at SS, 0.63 V, 100 C | slack >= 0 at 0.943 ns | tile +12.1 ps, top +4.85 ps | tile-15 f52732b, top-15 f9b76bd |
+| core clock hold at FF | slack >= 0 | tile +2.9 ps, top +5.23 ps | tile-15 f52732b, top-15 f9b76bd |
+| fabric clock and scan shift (500 MHz, 200 MHz) | slack >= 0 | every setup and hold check met | top-15 f9b76bd |
+| port skew at the core port registers, SS | 47.2 ps | 11.1 ps (top), 14.8 ps (tile) | top-15 f9b76bd, tile-15 f52732b |
+| clock slew at TT | 60 ps | tile 36.3 ps, top 39.0 ps | tile-15 f52732b, top-15 f9b76bd |
+| data slew at SS | 320 ps | top 267.0 ps | top-15 f9b76bd |
+| static IR drop per rail (tile 0.5%, top 1.5%) | 2% | VDD 0.119% + 1.166%, VSS 0.126% + 0.814% | tile-15 f52732b, top-15 f9b76bd |
+| SLVT share | 28% | 2.1% of the engine's cells | `make checks` on top-15 before its ECO, f52732b |
+| clock gating | 90% of flops | 97.8% of the engine's flops | `make checks` on top-15 before its ECO, f52732b |
+| broadcast latency | 7 cycles in every tile | 7 in all 8 tiles | `make checks` on top-15 before its ECO, f52732b |
+| idle power | 15% of full load | 6.4% (5.91 of 91.61 mW) | `make check-power` on top-13, 889c953 |
+| partial-load power | 30% of full load | 20.1% (18.44 mW) | `make check-power` on top-13, 889c953 |
+| throughput at 7.68 Msps | 138 cycles a position | 116 cycles | top-15 bench, f9b76bd |
+| plain channels between tiles | 10 um | 5.01 um | top-15 |
+| tile starting utilization | 62% | 62% at the floorplan | tile-10 |
+| cells | 26,000 a tile, 16,000 in the top (estimates) | 31,078 and 32,661 after synthesis | tile-10, top-15 |
+| combiner and AFC results against the model | bit for bit | 24 of 24 gate-level runs pass | top-15 f9b76bd |
+
+Power is standard-cell power at TT on routed parasitics. The SRAMs have
+only a typical timing view, so every figure through an SRAM is an estimate.
+The power and the hand-off views have not yet been measured again on top-15.
 
 ### RTL freeze
 
 The RTL is frozen as of commit b08b5f6. Its last change shortened the
 top's sample-ready path, which missed by 118 ps after the top's clock tree
 (run top-09), without changing its function. Later RTL changes need a reason
-from a report, the review or a failing test.
+from a report, the review or a failing test. One has been made since
+(commit c06c70a): the tile-to-tile scan links with their lockup latches and
+the chain-end registers moved into the top's RTL, so that RTL, synthesis and
+layout carry the same connections, and a constant bit of the combiner's store
+left its register; the whole bench and the mutants ran again after it.
 
 ### Open items
 
-Each is also in `signoff/pending` with its figure where sign-off judges it.
-
-* Top hold: -2.4 ps at FF on three paths (a scan input in the history
-  unit, an SRAM address pin, a candidate FIFO word). The routed top's
-  extraction took hold from +3.7 ps at global routing to -2.4 ps. The ECO
-  stage (`make top-eco`) repaired it with 64 hold buffers, but its route
-  stopped on DRT-1231 and, routing every net again, left 61 violations
-  (top-13), so the final database comes from the route.
-* Top clocks: port skew 69.5 ps at SS against 47.2 ps (8 of 16 port
-  registers), and 180 ps clock slew at TT on 36 pins that the tree builder
-  hung on a long branch net (clknet_1_0_0_core_clk_regs) instead of a leaf.
-* Top comparison with the RTL: `rtl` finds 2,713 of 6,984 registers'
-  next states different, with 147 RTL and 176 layout registers without a
-  partner (registers named after module outputs, and pointer bits that
-  synthesis re-encodes); `equiv` finds the layout equal to the
-  synthesized netlist except for the tiles' scan_in pins, and the
-  gate-level bench passes. Keeping the flops' names through synthesis is
-  the next step.
-* Tile mutants: 25 of 30 caught against 26. The five survivors leave the
-  ports' traces unchanged in simulation (tile-11).
+* Tile mutants: 25 of 30 caught against 26, by the tile's own testbench,
+  which compares every candidate beat with the model (run mutants-15). None
+  of the five survivors changes what the tile's ports show under inputs
+  that the interface allows. This is the one row in `signoff/pending`.
+* `levels`: the top is judged with its tile, so it stays open while the
+  tile's mutant bar is missed (top-15).
+* Flat timing, the power ratios and the hand-off views have not yet been
+  measured on top-15.
 * The top has twice its planned cells (the candidate buffers and the
-  refiner are the bulk), and its clock tree adds about 150 delay buffers
+  refiner are the bulk), and its clock tree adds about 160 delay buffers
   to meet the tiles' 356 ps insertion delay.
 * The tile needed 2,080 hold buffers, mostly on scan inputs, to keep a 6 ps
-  hold margin for flat timing (tile-08). Flat timing found no tile path
-  worse than alone.
-* The top's rail stacks beside six scan-enable wires were removed to clear
-  the router's last violations (top-13); the rails keep the stacks 5.4 um
-  away.
+  hold margin for flat timing (tile-08).
+
+### Release 1.0
+
+Release 1.0 hands the engine to chip integration as the views of
+`make handoff` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC), with
+the power record and the SLVT share in `doc/power.rst`.
+
+| item | value |
+|---|---|
+| commit | RELEASE_COMMIT |
+| `signoff run signoff/cse_tile.toml --release` | RELEASE_TILE_VERDICT |
+| `signoff run signoff/cse_top.toml --release` | RELEASE_TOP_VERDICT |
+| hand-off views | `build/handoff/MANIFEST` of RELEASE_COMMIT |
+
+Unless both levels give SIGNOFF PASS there, the release is not signed off,
+and the open items above go with it.
 
 ## Layout of the repository
 
@@ -80,12 +106,12 @@ Each is also in `signoff/pending` with its figure where sign-off judges it.
 | `rtl/` | SystemVerilog: `tile/`, `top/`, and `common/` wrappers (SRAMs, clock gate, synchronizers) and packages |
 | `model/` | the integer, bit-exact reference model, the PSS generator, the case generator and the table generator |
 | `tests/` | model tests, the generated test cases (`tests/cases/`, written by `model/gen_cases.py`) and the bad inputs of the own checks (`tests/cases/checks/`) |
-| `tb/` | the self-checking top-level testbench, the four-state reset run (`tb/reset_x`) and simulation models of the kit cells that the RTL instantiates |
+| `tb/` | the self-checking top-level testbench, the tile's own testbench, the clock-gate monitor (`tb/gating`), the four-state reset run (`tb/reset_x`) and simulation models of the kit cells that the RTL instantiates |
 | `constraints/` | SDC of each level and mode (`func`, `shift`) |
-| `flow/` | ORFS synthesis settings and our own Tcl stages: floorplan, power grid, scan, placement, clock tree, routing, final database, views |
-| `checks/` | the own checks: scan shift, clock-gating share, SLVT share, broadcast latency, flat timing, power ratios |
+| `flow/` | ORFS synthesis settings and our own Tcl stages: floorplan, power grid, scan, placement, clock tree, routing, fill, ECO, final database, hand-off views |
+| `checks/` | the own checks: scan shift, clock-gating share, SLVT share, broadcast latency, flat timing, power ratios, hand-off port arcs |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions of both levels |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, power record, design review |
 | `runs/` | the runs table, the sign-off figures (`runs/signoff.csv`) and a record of each run that decided something |
 
 ## Tools
@@ -100,13 +126,21 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 ```
 make ci               # the test command: cases, model tests, reset run, sign-off groups with coverage and mutants, flow to placement
-make signoff          # every level to GDS, the whole sign-off of each level and the own checks
+make signoff          # every level to GDS, the whole sign-off of each level, the own checks and the hand-off views
 make tile-gds         # the tile from synthesis to GDS (build/tile/)
 make tile-abstract    # LEF and Liberty views of the tile, one corner a session
 make top-gds          # the top from synthesis to GDS, with the tile (build/top/)
 make top-eco          # timing ECO on the routed top (in the chain to GDS)
+make bench-tile       # the tile's own testbench, every case in tests/cases/tile
+make bench-faults     # each check of the tile testbench shown failing on a bad input
+make gating-sim       # the tile testbench with a monitor on every clock gate
+make gating-faults    # each gate fault that the monitor must catch
 make checks           # scan shift, gating and SLVT shares, broadcast latency, flat timing
+make check-scan-bad   # the scan check shown failing on a tile with two scan outputs swapped
 make check-power      # idle, partial and full-load power (POWER_STAGE=routed for sign-off's files)
+make handoff          # GDS, LEF, Liberty (SS, FF), netlists, SPEF and SDC in build/handoff/
+make check-handoff    # the Liberty's port arcs against the flat engine, within 5 ps
+make check-handoff-bad  # the port-arc and LEF checks shown failing on edited views
 make cases            # regenerate the test cases from the model
 ```
 
