@@ -9,7 +9,7 @@ three 500 MHz links and the logic that feeds the tiles and combines their
 results. The specification is in [doc/specification.rst](doc/specification.rst)
 and everything visible at the ports in [doc/interface.rst](doc/interface.rst).
 
-![Units of the placed top (top-13): two rows of four tiles around the SRAM spine, 285.7 x 293.8 um](doc/images/cse_top_units.png)
+![Units of the placed top (top-15): two rows of four tiles around the SRAM spine, 285.7 x 293.8 um](doc/images/cse_top_units.png)
 
 ## Status
 
