@@ -284,30 +284,30 @@ to all eight instances.
 
 ``make check-handoff`` compares every port arc of each Liberty with the same
 arc timed flat on the hand-off netlists and SPEF, and passes when they agree
-within 5 ps. On the views of run top-14 (written from the tree of commit
-86cbc65 with local changes) every arc agreed within 0.6 ps. The worst arcs, taken
-from the flat timing:
+within 5 ps. On the views of run top-15 after its ECO (written by
+``make handoff`` from the databases of commit f9b76bd) every arc agreed
+within 0.6 ps. The worst arcs, taken from the flat timing:
 
 ============  ===============  =========  =========
 link          arc              SS (ps)    FF (ps)
 ============  ===============  =========  =========
-sample        setup            149.1      75.9
-sample        hold             46.6       34.7
-sample        clock to output  279.4      155.9
-result        setup            119.5      59.1
-result        hold             54.7       39.9
-result        clock to output  297.4      162.0
-AFC           setup            103.8      54.3
-AFC           hold             60.5       42.3
-AFC           clock to output  280.0      152.5
-scan          clock to output  1,031.7    643.5
+sample        setup            146.8      75.1
+sample        hold             46.2       34.0
+sample        clock to output  278.0      155.0
+result        setup            118.4      58.6
+result        hold             55.1       40.1
+result        clock to output  297.3      161.8
+AFC           setup            105.1      54.9
+AFC           hold             59.8       42.0
+AFC           clock to output  278.9      151.7
+scan          clock to output  1,055.9    646.8
 ============  ===============  =========  =========
 
-The core chains' ``scan_out`` clock-to-output at SS is 1,031.7 ps, from the
-QN of ``chain_end`` through four ``BUFx6f`` and the port inverter. That is
-longer than a core period, but it matters only in shift, where the clock is
-5 ns. ``scan_en``, ``scan_mode`` and ``scan_in[15:0]`` have no arc in either
-view. The views have not yet been written from top-15.
+The core chains' ``scan_out`` clock-to-output at SS is 1,055.9 ps, from the
+QN of ``chain_end`` through four ``BUFx6f``, the port inverter and the port
+buffers. That is longer than a core period, but it matters only in shift,
+where the clock is 5 ns. ``scan_en``, ``scan_mode`` and ``scan_in[15:0]``
+have no arc in either view.
 
 Status
 ------

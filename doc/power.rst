@@ -9,11 +9,10 @@ and one root. The targets are ratios to full load: idle at most 15% and
 partial at most 30%. The same layouts give the clock-gating share (at least
 90% of flops behind a gate) and the SLVT share (at most 28% of cells).
 
-The power figures rest on the routed tile of run tile-10 and the routed top
-of run top-13, and have not yet been measured again on top-15. The
-clock-gating and SLVT shares come from the routed top of top-15 before its
-ECO, which then added 78 hold buffers and two clock buffers. Each figure
-appears once, in the tables, so that a rebuilt layout changes one place.
+All figures rest on the routed tile of run tile-10 and the routed top of
+run top-15 after its ECO, which added 78 hold buffers and two clock buffers.
+Each figure appears once, in the tables, so that a rebuilt layout changes
+one place.
 
 Measurement
 -----------
@@ -22,9 +21,9 @@ Measurement
 item                   value
 =====================  ===========================================================
 command                ``make check-power POWER_STAGE=routed``, tree of commit
-                       889c953
+                       0296b07
 netlists, parasitics   ``layout/final.v`` and ``parasitics/TT.spef`` written by the
-                       sign-off runs of tile-10 and top-13
+                       sign-off runs of tile-15 and top-15
 corner                 TT, 0.70 V, 25 C, ``core_clk`` 0.943 ns, ``fab_clk`` 2.0 ns
 activity               gate-level run of the top netlist with the tile netlist in
                        all eight places, SAIF over the window, seed 1
@@ -55,9 +54,9 @@ Results
 ==========  ==========  ========  ========  =============  ===============  ========
 load        engine      top       tiles     clock network  share of full    limit
 ==========  ==========  ========  ========  =============  ===============  ========
-full        91.61 mW    5.06 mW   86.55 mW  22.36 mW       100%
-partial     18.44 mW    4.25 mW   14.20 mW  6.95 mW        20.1%            30%
-idle        5.91 mW     2.85 mW   3.05 mW   4.02 mW        6.4%             15%
+full        91.79 mW    5.24 mW   86.55 mW  22.44 mW       100%
+partial     18.62 mW    4.43 mW   14.20 mW  7.04 mW        20.3%            30%
+idle        6.04 mW     2.99 mW   3.05 mW   4.12 mW        6.6%             15%
 ==========  ==========  ========  ========  =============  ===============  ========
 
 Both ratios pass. Leakage is 0.5 to 0.6 mW at every load. The clock network

@@ -40,3 +40,6 @@ top-15,top,signoff,2.19,0,4.07,,0,83931,"signoff run before the ECO: SIGNOFF FAI
 top-15,top,eco,4.85,0,5.23,,0,,"clock-slew ECO: TT list of 13 pins over 54 ps, 2 BUFx12 splitting the combiner's beat clock and the refiner's adopt clock leaves; 78 hold buffers to the 12 ps margin, 2 resized; 162 nets rerouted to 0 violations in 4 passes; TT clock slew worst 45.1 ps at 6_final"
 top-15,top,signoff,4.85,0,5.23,,0,83931,"signoff run on the ECO database (commit f9b76bd): SIGNOFF OPEN, 28 checks pass, only levels open (tile OPEN on mutants); clock slew, data slew, LVS wells pass; power 112.56 mW"
 tile-15,tile,signoff,12.14,0,2.88,,0,7490.2,"signoff run with the tile bench on the tile-10 layout: SIGNOFF OPEN, 26 checks pass, mutants 25 of 30 (bar 26) open; tile power 10.94 mW on its own workload"
+tile-15,tile,release,12.14,0,2.88,,0,7490.2,"signoff run --release: SIGNOFF FAIL, 27 groups pass, mutants 25 of 30 (bar 26)"
+top-15,top,release,4.85,0,5.23,,0,83931,"signoff run --release on the tree of c2e4757: SIGNOFF FAIL, 29 groups pass, levels fails (tile not signed off)"
+top-15,top,checks,,,,,,,"own checks after the ECO: scan 17 chains, gating 97.8%, SLVT 2.1%, broadcast 7 cycles, power idle 6.6% and partial 20.3% of 91.79 mW, hand-off port arcs within 0.6 ps: pass; flat timing fails func setup on 9 scan_out ports (-26.1 ps), hold +2.9 ps"

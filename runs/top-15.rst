@@ -126,7 +126,18 @@ What failed or was not checked
   GDS", read before the tile's run (tile-15) had written its report. After
   the ECO it is open, because tile-15 ended OPEN on its mutants. It cannot
   pass until the tile's mutant bar is met.
-* The own checks (scan shift, clock gating, SLVT share, broadcast latency,
-  all PASS) ran on the routed netlist before the ECO, which added 78 hold
-  buffers and two clock buffers. Flat timing, the power ratios and the
-  hand-off views were not run on top-15 in this record.
+* The own checks ran again on the ECO database. Scan shift through all 17
+  chains, clock gating (97.8%), SLVT share (2.1%), broadcast latency
+  (7 cycles), the power ratios (idle 6.6%, partial 20.3% of 91.79 mW) and
+  the hand-off port arcs (within 0.6 ps at SS and FF) pass.
+* Flat timing fails functional setup at SS on nine core ``scan_out`` ports,
+  by up to 26.1 ps (``build/checks/flat_timing/result.txt``). Sign-off gives
+  the same ports +27.2 ps: it takes the port budget from the mean clock
+  arrival at the top's own registers, while the flat view takes the mean
+  over the tiles' registers as well, which comes earlier. The path from
+  ``chain_end[0]`` runs through four wire buffers, the port inverter and
+  three port buffers (1,055.9 ps clock to output at SS). No register path
+  fails flat, and hold at FF is +2.9 ps. A shorter ``chain_end`` to
+  ``scan_out`` path is the fix and was not run.
+* The release runs (``signoff run --release``) gave SIGNOFF FAIL at both
+  levels: the tile on its mutants, the top on ``levels``.

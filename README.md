@@ -25,10 +25,11 @@ and top-15 after its clock-slew ECO (tree of commit f9b76bd).
   comparison with the RTL (`rtl`) and with synthesis (`equiv`), crossings,
   DRC, LVS, IR drop, routing, the testbench on RTL and netlists, coverage
   and the mutants (27 of 30). Only `levels` is open, because the tile is.
-* Own checks on top-15 (before its ECO) and tile-10: scan shift, clock
-  gating, SLVT share and broadcast latency pass. Flat timing, the power
-  ratios and the hand-off views were last measured on top-13 and top-14
-  (below).
+* Own checks on top-15 after its ECO and tile-10: scan shift through all
+  17 chains, clock gating, SLVT share, broadcast latency, the power ratios
+  and the hand-off port arcs pass. Flat timing fails on nine core
+  `scan_out` ports in functional mode (below); every register-to-register
+  path across the hierarchy meets setup at SS and hold at FF.
 
 ### Targets
 
@@ -44,8 +45,8 @@ and top-15 after its clock-slew ECO (tree of commit f9b76bd).
 | SLVT share | 28% | 2.1% of the engine's cells | `make checks` on top-15 before its ECO, f52732b |
 | clock gating | 90% of flops | 97.8% of the engine's flops | `make checks` on top-15 before its ECO, f52732b |
 | broadcast latency | 7 cycles in every tile | 7 in all 8 tiles | `make checks` on top-15 before its ECO, f52732b |
-| idle power | 15% of full load | 6.4% (5.91 of 91.61 mW) | `make check-power` on top-13, 889c953 |
-| partial-load power | 30% of full load | 20.1% (18.44 mW) | `make check-power` on top-13, 889c953 |
+| idle power | 15% of full load | 6.6% (6.04 of 91.79 mW) | `make check-power` on top-15, 0296b07 |
+| partial-load power | 30% of full load | 20.3% (18.62 mW) | `make check-power` on top-15, 0296b07 |
 | throughput at 7.68 Msps | 138 cycles a position | 116 cycles | top-15 bench, f9b76bd |
 | plain channels between tiles | 10 um | 5.01 um | top-15 |
 | tile starting utilization | 62% | 62% at the floorplan | tile-10 |
@@ -54,7 +55,7 @@ and top-15 after its clock-slew ECO (tree of commit f9b76bd).
 
 Power is standard-cell power at TT on routed parasitics. The SRAMs have
 only a typical timing view, so every figure through an SRAM is an estimate.
-The power and the hand-off views have not yet been measured again on top-15.
+The power and the hand-off views were measured on top-15 after its ECO.
 
 ### RTL freeze
 
@@ -75,8 +76,14 @@ left its register; the whole bench and the mutants ran again after it.
   that the interface allows. This is the one row in `signoff/pending`.
 * `levels`: the top is judged with its tile, so it stays open while the
   tile's mutant bar is missed (top-15).
-* Flat timing, the power ratios and the hand-off views have not yet been
-  measured on top-15.
+* Flat timing (`make check-flat-timing`, top-15 after its ECO): functional
+  setup at SS misses by up to 26.1 ps on nine core `scan_out` ports; hold at
+  FF (+2.9 ps) and shift mode pass. Sign-off, which takes the port budget
+  from the mean clock arrival at the top's own registers, gives these ports
+  +27.2 ps. The flat view takes the mean over the tiles' registers too,
+  which comes earlier, and the ECO's port buffers lengthened the path
+  (clock-to-output 1,055.9 ps at SS). The ports carry shift data only; a
+  faster `chain_end` to `scan_out` path is the fix, not yet made.
 * The top has twice its planned cells (the candidate buffers and the
   refiner are the bulk), and its clock tree adds about 160 delay buffers
   to meet the tiles' 356 ps insertion delay.
@@ -91,13 +98,14 @@ the power record and the SLVT share in `doc/power.rst`.
 
 | item | value |
 |---|---|
-| commit | RELEASE_COMMIT |
-| `signoff run signoff/cse_tile.toml --release` | RELEASE_TILE_VERDICT |
-| `signoff run signoff/cse_top.toml --release` | RELEASE_TOP_VERDICT |
-| hand-off views | `build/handoff/MANIFEST` of RELEASE_COMMIT |
+| commit | c2e4757 (the tree of both release runs; the documents were completed in the commits after it) |
+| `signoff run signoff/cse_tile.toml --release` | SIGNOFF FAIL: 27 groups pass, `mutants` fails at 25 of 30 against 26 |
+| `signoff run signoff/cse_top.toml --release` | SIGNOFF FAIL: 29 groups pass, `levels` fails because the tile is not signed off |
+| hand-off views | `make handoff` on the top-15 and tile-10 databases, `build/handoff/MANIFEST`; `make check-handoff` passes at SS and FF |
 
-Unless both levels give SIGNOFF PASS there, the release is not signed off,
-and the open items above go with it.
+Release 1.0 is **not signed off**: neither level gives SIGNOFF PASS, and
+the open items above go with it. It is made from the best routed databases,
+tile-10 and top-15 after its ECO.
 
 ## Layout of the repository
 
