@@ -81,8 +81,8 @@ left its register; the whole bench and the mutants ran again after it.
   FF (+2.9 ps) and shift mode pass. Sign-off, which takes the port budget
   from the mean clock arrival at the top's own registers, gives these ports
   +27.2 ps. The flat view takes the mean over the tiles' registers too,
-  which comes earlier, and the ECO's port buffers lengthened the path
-  (clock-to-output 1,055.9 ps at SS). The ports carry shift data only; a
+  which comes earlier, and the path is slower than at top-14 (sign-off
+  +27.2 ps against +66.4 ps; clock-to-output 1,055.9 ps at SS). The ports carry shift data only; a
   faster `chain_end` to `scan_out` path is the fix, not yet made.
 * The top has twice its planned cells (the candidate buffers and the
   refiner are the bulk), and its clock tree adds about 160 delay buffers
