@@ -90,6 +90,53 @@ foreach chain [dict keys $chain_ends] {
   $end setLocation [expr {[$core_box xMin] + round($top_chain_end_x * $dbu) + ($chain % 2) * 2 * $dbu}] [$pin_box yMin]
 }
 
+# SDFHx1 has only QN, so synthesis put an inverter between each end register
+# and its scan_out pin, and timing-driven global placement buffered that
+# path where the register first stood, up to 220 um east of the pins. Repair
+# then strung more buffers out and back (run top-15: 1,056 ps from the clock
+# pin to scan_out[0] at SS, 26 ps over the port budget in flat timing). The
+# placement buffers go, and the inverter moves halfway between its register
+# and the pin.
+foreach chain [dict keys $chain_ends] {
+  set end [dict get $chain_ends $chain]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set end_nets [lmap iterm [$end getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {[$iterm getNet] getName} else {continue}
+  }]
+  set path {}
+  set net [$port getNet]
+  while {[$net getName] ni $end_nets} {
+    set drivers [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {set iterm} else {continue}
+    }]
+    set inputs {}
+    if {[llength $drivers] == 1} {
+      set cell [[lindex $drivers 0] getInst]
+      set inputs [lmap iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {set iterm} else {continue}
+      }]
+    }
+    if {[llength $inputs] != 1 || [llength $path] >= 8} {
+      error "scan: scan_out\[$chain\] is not driven through a chain of one-input cells from [$end getName]"
+    }
+    lappend path [$cell getName]
+    set net [[lindex $inputs 0] getNet]
+  }
+  set buffers [lmap name $path {
+    if {[string match BUF* [[[$block findInst $name] getMaster] getName]]} {set name} else {continue}
+  }]
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+  }
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  foreach name $path {
+    set cell [$block findInst $name]
+    if {$cell ne "NULL"} {
+      $cell setLocation [expr {[$core_box xMin] + round($top_chain_end_x / 2 * $dbu)}] [$pin_box yMin]
+    }
+  }
+}
+
 # Scan chains
 # Chains 0 to 15 continue from the row ends through the top's core flops,
 # in sixteen horizontal bands of the spine, the north row's chains in the
