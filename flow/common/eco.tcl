@@ -2,20 +2,43 @@
 # setup at SS and hold at FF on the extracted parasitics, then an
 # incremental route of the changed nets. A routed database with nothing to
 # mend passes through unchanged.
+#
+# One session makes one round (ECO_ROUND, from 1). Round 1 starts from the
+# routed database and its extraction, a later round from the round before.
+# Each round extracts its result and times it; the make rule runs another
+# round while setup or hold misses, three at most. In run top-17 round 2
+# stopped with RSZ-0074 (the global route of a refiner net that its setup
+# repair took up reached one of its four pins), in the same session as
+# round 1 and again in a new session after a fresh global route: a later
+# round is untested, and an error stops the stage.
 source flow/common/level.tcl
-load_stage $build/5_2_route.odb
-read_spef -corner ss $build/5_2_route.spef
-read_spef -corner ff $build/5_2_route.spef
+# The ECO times extracted parasitics, so its hold margin covers only what
+# flat timing finds inside a block beyond its own view (4 to 6 ps), not the
+# 6 ps that extraction takes from a global-route estimate. At the top's 12 ps
+# it put 172 ps of delay cells on a refiner register for an endpoint at
+# +11.4 ps, and a setup path through the same buffer then missed (top-17).
+set eco_hold_margin 6
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set eco_input $build/5_2_route
+} else {
+  set eco_input $build/5_3_eco_r[expr {$round - 1}]
+}
+load_stage $eco_input.odb
+read_spef -corner ss $eco_input.spef
+read_spef -corner ff $eco_input.spef
 
 # Clock pins within 10% of the TT slew limit (flow/common/clock_slew.tcl)
 set slow_clock_pins {}
-set stream [open $build/reports/clock_slew_tt.txt]
-foreach line [split [string trim [read $stream]] \n] {
-  if {$line ne ""} {
-    lappend slow_clock_pins [lindex $line 0]
+if {$round == 1} {
+  set stream [open $build/reports/clock_slew_tt.txt]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {$line ne ""} {
+      lappend slow_clock_pins [lindex $line 0]
+    }
   }
+  close $stream
 }
-close $stream
 
 # A slow pin's sinks that lie nearer the slow pins' centre than the
 # driver move to a new buffer at that centre, so the long clock wire to
@@ -81,31 +104,32 @@ proc cell_state {} {
   return $state
 }
 
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
-puts [format "eco: before, setup %.2f ps, hold %.2f ps" $setup_before $hold_before]
-if {$setup_before >= 0 && $hold_before >= 0 && [llength $slow_clock_pins] == 0} {
-  puts "eco: both met and no slow clock pin, no change"
-} else {
+# One round: repair at SS and FF on the parasitics in hand, legalize the new
+# and resized cells only, and route again the nets that they touch. Hold
+# repair is held to the setup margin as well. New nets have only estimated
+# parasitics here, so the round is judged again on its own extraction: in
+# run top-17, a clean rebuild, round 1 put two delay cells on a refiner path
+# that had 76 ps of setup slack, and it missed by 4.6 ps once extracted.
+proc eco_round {round slow_pins} {
+  global build level layer_adjustments setup_margin eco_hold_margin hold_cells
   # Placement and masters ahead of the repair
   set block [ord::get_db_block]
   set before [cell_state]
 
-  source flow/common/fill.tcl
   restore_blockages
   remove_fillers
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-  split_clock_sinks $slow_clock_pins
+  split_clock_sinks $slow_pins
 
   # scan_en is freed for the repair, as in the earlier stages.
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin -verbose
   set_dont_use [get_lib_cells $hold_cells]
 
   # Only new and resized cells move: the others are locked while the
@@ -146,7 +170,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && [llength $slow_clock_pins] == 0} 
     }
   }
   set nets [lsort -unique $nets]
-  puts "eco: $changed cells new, resized or moved; [llength $nets] nets route again"
+  puts "eco: round $round, $changed cells new, resized or moved; [llength $nets] nets route again"
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -195,5 +219,42 @@ if {$setup_before >= 0 && $hold_before >= 0 && [llength $slow_clock_pins] == 0} 
   fill_rows
   global_connect
   check_placement -verbose
+  return $changed
 }
-write_db $build/5_3_eco.odb
+
+# Extraction of the patched layout, read at both corners
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file [asap7_platform]/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+}
+
+source flow/common/fill.tcl
+set eco_output $build/5_3_eco_r$round
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: round %d, before, setup %.2f ps, hold %.2f ps" $round $setup_before $hold_before]
+if {$setup_before >= 0 && $hold_before >= 0 && [llength $slow_clock_pins] == 0} {
+  puts "eco: both met and no slow clock pin, no change"
+  file copy -force $eco_input.spef $eco_output.spef
+  set verdict "done"
+} elseif {[eco_round $round $slow_clock_pins] == 0} {
+  puts "eco: round $round changed nothing"
+  file copy -force $eco_input.spef $eco_output.spef
+  set verdict "done"
+} else {
+  eco_extract $eco_output.spef
+  set setup_after [sta::worst_slack -max]
+  set hold_after [sta::worst_slack -min]
+  puts [format "eco: round %d, after, setup %.2f ps, hold %.2f ps (extracted)" $round $setup_after $hold_after]
+  if {$setup_after >= 0 && $hold_after >= 0} {
+    set verdict "done"
+  } elseif {$round >= 3} {
+    set verdict "done, still missing after three rounds"
+  } else {
+    set verdict "another round"
+  }
+}
+write_db $eco_output.odb
+puts "eco: round $round $verdict"

@@ -105,7 +105,12 @@ $(TOP_BUILD)/reports/clock_slew_tt.txt: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(TOP_BUILD)/reports/clock_slew_tt.txt \
   flow/common/eco.tcl flow/common/fill.tcl $(TOP_ROUTE_TCL)
-	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_eco.log
+	set -o pipefail; rm -f $(TOP_BUILD)/5_3_eco_r*.odb $(TOP_BUILD)/5_3_eco_r*.spef $(TOP_BUILD)/logs/5_3_eco.log; \
+	for round in 1 2 3; do \
+	  ECO_ROUND=$$round LEVEL=top $(TOP_OPENROAD) flow/common/eco.tcl 2>&1 | tee -a $(TOP_BUILD)/logs/5_3_eco.log || exit 1; \
+	  grep -q "^eco: round $$round done" $(TOP_BUILD)/logs/5_3_eco.log && break; \
+	done; \
+	cp $(TOP_BUILD)/5_3_eco_r$$round.odb $@
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_3_eco.odb \
   flow/common/final.tcl $(TOP_ROUTE_TCL)
