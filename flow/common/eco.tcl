@@ -244,6 +244,10 @@ if {$setup_before >= 0 && $hold_before >= 0 && [llength $slow_clock_pins] == 0} 
   file copy -force $eco_input.spef $eco_output.spef
   set verdict "done"
 } else {
+  # Written ahead of the extraction, which drops the router's patches (as
+  # in final.tcl): written after it, top-16 lost 7 wires from its GDS and
+  # broke spacing rules in thousands of places at sign-off.
+  write_db $eco_output.odb
   eco_extract $eco_output.spef
   set setup_after [sta::worst_slack -max]
   set hold_after [sta::worst_slack -min]
@@ -256,5 +260,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && [llength $slow_clock_pins] == 0} 
     set verdict "another round"
   }
 }
-write_db $eco_output.odb
+if {![file exists $eco_output.odb]} {
+  write_db $eco_output.odb
+}
 puts "eco: round $round $verdict"
