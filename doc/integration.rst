@@ -102,16 +102,16 @@ typical corner.
 =====  =====================  =========================  ========================
 rail   tile, limit 0.5%       top, limit 1.5%            engine (sum)
 =====  =====================  =========================  ========================
-VDD    0.119% (0.83 mV)       1.166% (8.16 mV)           1.28% (8.99 mV)
-VSS    0.126% (0.88 mV)       0.814% (5.70 mV)           0.94% (6.58 mV)
+VDD    0.119% (0.83 mV)       1.167% (8.17 mV)           1.29% (9.00 mV)
+VSS    0.126% (0.88 mV)       0.771% (5.40 mV)           0.90% (6.28 mV)
 =====  =====================  =========================  ========================
 
-The tile figures are from tile-15 and the top figures from top-15 after its
-ECO, with every tile at the 10.94 mW of the tile's own workload run. The sum
+The tile figures are from tile-16 and the top figures from top-16, with
+every tile at the 10.94 mW of the tile's own workload run. The sum
 adds the worst point of each level, so it is an upper bound. The top's worst
 ``VDD`` point is in the spine (x = 91.5, y = 170.9 um), not at a tile pin.
-Measured against the 0.63 V of the slow corner, the worst rail's 8.99 mV is
-1.43%. The engine thus uses about 65% of its 2% on ``VDD`` and about 47% on
+Measured against the 0.63 V of the slow corner, the worst rail's 9.00 mV is
+1.43%. The engine thus uses about 65% of its 2% on ``VDD`` and about 45% on
 ``VSS``. Every IR figure is an estimate, since the SRAMs draw a planning
 figure.
 
@@ -284,55 +284,57 @@ to all eight instances.
 
 ``make check-handoff`` compares every port arc of each Liberty with the same
 arc timed flat on the hand-off netlists and SPEF, and passes when they agree
-within 5 ps. On the views of run top-15 after its ECO (written by
-``make handoff`` from the databases of commit f9b76bd) every arc agreed
-within 0.6 ps. The worst arcs, taken from the flat timing:
+within 5 ps. On the views of run top-16 (written by ``make handoff`` from
+the databases of commit f23c031) every arc agreed within 0.6 ps. The worst
+arcs, taken from the flat timing:
 
 ============  ===============  =========  =========
 link          arc              SS (ps)    FF (ps)
 ============  ===============  =========  =========
-sample        setup            146.8      75.1
-sample        hold             46.2       34.0
-sample        clock to output  278.0      155.0
-result        setup            118.4      58.6
-result        hold             55.1       40.1
-result        clock to output  297.3      161.8
-AFC           setup            105.1      54.9
-AFC           hold             59.8       42.0
-AFC           clock to output  278.9      151.7
-scan          clock to output  1,055.9    646.8
+sample        setup            147.3      75.3
+sample        hold             46.6       34.3
+sample        clock to output  282.6      157.2
+result        setup            119.2      58.9
+result        hold             54.9       39.9
+result        clock to output  291.9      159.5
+AFC           setup            105.4      55.0
+AFC           hold             58.7       41.4
+AFC           clock to output  279.4      152.1
+scan          clock to output  731.5      446.6
 ============  ===============  =========  =========
 
-The core chains' ``scan_out`` clock-to-output at SS is 1,055.9 ps, from the
-QN of ``chain_end`` through four ``BUFx6f``, the port inverter and the port
-buffers. That is longer than a core period, but it matters only in shift,
-where the clock is 5 ns. ``scan_en``, ``scan_mode`` and ``scan_in[15:0]``
-have no arc in either view.
+The core chains' ``scan_out`` clock-to-output at SS is 731.5 ps, most of
+it the clock's insertion delay to ``chain_end``: its QN goes through the
+port inverter, placed halfway between the register and the pin, and the
+port buffer. At top-15 that inverter stood 216 um east of the pins, and the
+arc was 1,055.9 ps. ``scan_en``, ``scan_mode`` and ``scan_in[15:0]`` have no
+arc in either view.
 
 Status
 ------
 
-The last whole sign-off runs were tile-15 (tree of commit f52732b) and
-top-15 after its clock-slew ECO (tree of commit f9b76bd), and both ended
-SIGNOFF OPEN. The tile passes every check but the mutant bar. The top passes
-28 checks, among them setup and hold at every corner (+4.85 ps at SS,
-+5.23 ps at FF), clock slew (39.0 ps at TT against 60 ps), port skew (11.1 ps
-at SS against 47.2 ps), routing with no router violation, DRC (0 on 174 of
-the die's 870 windows, with the stock-class markers not judged), LVS, the IR
-drop above, crossings, ``rtl`` and ``equiv``, coverage, mutants (27 of 30) and
-the gate-level testbench. What stays open:
+The last whole sign-off runs were tile-16 (the layout of tile-10, tree of
+commit f59b16e) and top-16 (tree of commit f23c031), and both ended SIGNOFF
+OPEN. The tile passes every check but the mutant bar. The top passes 29
+checks, among them setup and hold at every corner (+14.46 ps at SS,
++5.51 ps at FF), clock slew (40.1 ps at TT against 60 ps), port skew
+(27.7 ps at SS against 47.2 ps), data slew (312.9 ps at SS against 320 ps),
+routing with no router violation, DRC (0 on 174 of the die's 870 windows,
+with the stock-class markers not judged), LVS, the IR drop above, crossings,
+``rtl`` and ``equiv``, coverage, mutants (27 of 30) and the gate-level
+testbench. What stays open:
 
 ==========================================================  =======================================  =======
 item                                                        figure                                   run
 ==========================================================  =======================================  =======
-tile mutants                                                25 of 30 caught against 26               tile-15
-levels (the top judged with its tiles)                      open while the tile is OPEN              top-15
+tile mutants                                                25 of 30 caught against 26               tile-16
+levels (the top judged with its tiles)                      open while the tile is OPEN              top-16
 ==========================================================  =======================================  =======
 
 LVS traces the metal and vias to the cells' pins, since ASAP7 has no LVS
 deck. The testbench checks the combiner and AFC results against the
 reference model bit for bit, and all 24 of its gate-level runs pass on the
-routed netlists (``gatesim``, top-15). The top's own cells are twice the
+routed netlists (``gatesim``, top-16). The top's own cells are twice the
 first estimate (see the specification under *Cells and flops*), and its tree
 adds about 160 delay buffers to meet the tiles' insertion delay. Power,
 clock gating and the SLVT share are recorded in ``doc/power.rst``.

@@ -10,7 +10,7 @@ partial at most 30%. The same layouts give the clock-gating share (at least
 90% of flops behind a gate) and the SLVT share (at most 28% of cells).
 
 All figures rest on the routed tile of run tile-10 and the routed top of
-run top-15 after its ECO, which added 78 hold buffers and two clock buffers.
+run top-16 after its ECO, which added 16 hold buffers and one clock buffer.
 Each figure appears once, in the tables, so that a rebuilt layout changes
 one place.
 
@@ -21,9 +21,9 @@ Measurement
 item                   value
 =====================  ===========================================================
 command                ``make check-power POWER_STAGE=routed``, tree of commit
-                       0296b07
+                       f23c031
 netlists, parasitics   ``layout/final.v`` and ``parasitics/TT.spef`` written by the
-                       sign-off runs of tile-15 and top-15
+                       sign-off runs of tile-16 and top-16
 corner                 TT, 0.70 V, 25 C, ``core_clk`` 0.943 ns, ``fab_clk`` 2.0 ns
 activity               gate-level run of the top netlist with the tile netlist in
                        all eight places, SAIF over the window, seed 1
@@ -54,9 +54,9 @@ Results
 ==========  ==========  ========  ========  =============  ===============  ========
 load        engine      top       tiles     clock network  share of full    limit
 ==========  ==========  ========  ========  =============  ===============  ========
-full        91.79 mW    5.24 mW   86.55 mW  22.44 mW       100%
-partial     18.62 mW    4.43 mW   14.20 mW  7.04 mW        20.3%            30%
-idle        6.04 mW     2.99 mW   3.05 mW   4.12 mW        6.6%             15%
+full        91.73 mW    5.18 mW   86.55 mW  22.44 mW       100%
+partial     18.59 mW    4.39 mW   14.20 mW  7.04 mW        20.3%            30%
+idle        6.03 mW     2.98 mW   3.05 mW   4.12 mW        6.6%             15%
 ==========  ==========  ========  ========  =============  ===============  ========
 
 Both ratios pass. Leakage is 0.5 to 0.6 mW at every load. The clock network
@@ -93,14 +93,14 @@ Clock gating
 ------------
 
 ``make check-gating`` counts the flops with a clock gate between them and
-the clock port, on the routed netlists (tree of commit f52732b).
+the clock port, on the routed netlists (tree of commit f23c031).
 
 ==================  =======  =======  =======  ======  =============
 level               flops    gated    ungated  share   layout
 ==================  =======  =======  =======  ======  =============
 tile                4,722    4,640    82       98.3%   tile-10
-top                 7,092    6,776    316      95.5%   top-15
-engine (8 tiles)    44,868   43,896   972      97.8%   tile-10, top-15
+top                 7,092    6,776    316      95.5%   top-16
+engine (8 tiles)    44,868   43,896   972      97.8%   tile-10, top-16
 ==================  =======  =======  =======  ======  =============
 
 The tile's 82 ungated flops are the ``cfg_`` port registers and
@@ -115,21 +115,21 @@ SLVT share
 ----------
 
 ``make check-slvt`` counts the standard cells of each Vt on the routed
-netlists, leaving out taps, fill and decaps (tree of commit f52732b).
+netlists, leaving out taps, fill and decaps (tree of commit f23c031).
 
 ==================  =======  =======  =====  ======  ===============
 level               cells    LVT      SLVT   share   layout
 ==================  =======  =======  =====  ======  ===============
 tile                33,723   33,414   309    0.9%    tile-10
-top                 39,837   35,783   4,054  10.2%   top-15
-engine (8 tiles)    309,621  303,095  6,526  2.1%    tile-10, top-15
+top                 39,957   35,923   4,034  10.1%   top-16
+engine (8 tiles)    309,741  303,235  6,506  2.1%    tile-10, top-16
 ==================  =======  =======  =====  ======  ===============
 
 In the tile, every SLVT cell comes from timing repair, because the tile's
 synthesis maps to LVT alone. The top's synthesis loads both Vts and has no
 SLVT don't-use list, so it already maps 5,184 of its 32,661 cells to SLVT
-(``build/top/1_synth.v`` of top-15), and placement and repair bring that to
-4,054 of 39,837. Both levels stay far below the limit.
+(``build/top/1_synth.v`` of top-16), and placement and repair bring that to
+4,034 of 39,957. Both levels stay far below the limit.
 
 What the figures leave out
 --------------------------

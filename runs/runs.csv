@@ -43,3 +43,18 @@ tile-15,tile,signoff,12.14,0,2.88,,0,7490.2,"signoff run with the tile bench on 
 tile-15,tile,release,12.14,0,2.88,,0,7490.2,"signoff run --release: SIGNOFF FAIL, 27 groups pass, mutants 25 of 30 (bar 26)"
 top-15,top,release,4.85,0,5.23,,0,83931,"signoff run --release on the tree of c2e4757: SIGNOFF FAIL, 29 groups pass, levels fails (tile not signed off)"
 top-15,top,checks,,,,,,,"own checks after the ECO: scan 17 chains, gating 97.8%, SLVT 2.1%, broadcast 7 cycles, power idle 6.6% and partial 20.3% of 91.79 mW, hand-off port arcs within 0.6 ps: pass; flat timing fails func setup on 9 scan_out ports (-26.1 ps), hold +2.9 ps"
+top-16,top,place,7.62,0,20.09,,,,"scan_out inverters halfway between each chain end and its pin, 48 placement buffers on those paths removed; scan_out[0] data path 135.5 ps at placement (top-15: 503 ps)"
+top-16,top,grt,2.70,0,11.67,0,,,"same tree and settings as top-15 apart from the placement change; setup after repair +2.70 ps (top-15: -13.69 ps)"
+top-16,top,route,14.52,0,1.79,0,0,,"0 router violations; setup and hold on the route's extraction"
+top-16,top,eco,14.87,0,6.00,,0,,"ECO as at top-15 (hold margin 12 ps): 113 cells, 215 nets rerouted; superseded by the run below"
+top-16,top,eco,14.46,0,5.51,,0,,"ECO of commit f59b16e (hold margin 6 ps, result extracted and timed): round 1, 17 cells, 34 nets rerouted, met"
+top-17,top,route,8.66,0,-0.98,0,0,,"clean rebuild of the tree of 2201333 (make signoff, empty build): tile and top placement equal to tile-10 and top-16; optimize_mirroring after the tree mirrored 17,646 cells against 17,644, global route repair ended at -16.68 ps"
+top-17,top,eco,-4.55,0,8.39,,0,,"ECO with the 12 ps hold margin: 148 cells; two delay cells on u_refiner/report_count[3]; sign-off of its first version read -7.16 ps setup (slack FAIL); round 2 stopped with RSZ-0074"
+top-17,top,eco,8.67,0,6.00,,0,,"ECO of commit f59b16e: round 1, 16 cells, 32 nets rerouted, met on its own extraction"
+top-16,top,signoff,14.87,0,6.00,,0,83931,"signoff run on the first ECO database (hold margin 12 ps): SIGNOFF FAIL, 28 pass; levels read the tile's release run, which was newer (FAIL); --only levels after a new tile run gives OPEN; port skew 27.7 ps, TT clock slew 40.1 ps, IR 1.167%, power 112.55 mW"
+tile-16,tile,signoff,12.14,0,2.88,,0,7490.2,"signoff run on the tile-10 layout, tree of 2201333 with the new pending text: SIGNOFF OPEN, 27 pass, mutants 25 of 30"
+top-16,top,signoff,,,,,,83931,"signoff run on the ECO of f59b16e, stopped after 20 groups: routing fails (Corner_Spacing on M2 to M7 in thousands of places, EOL keep-out) and lvs gds/wires (7 database wires missing from the GDS); the ECO wrote its database after extracting, which drops the router's patches"
+top-17,top,signoff,,,,,,83931,"signoff run on the ECO of f59b16e: routing and lvs fail as in top-16, stopped"
+top-17,top,signoff,8.67,0,6.00,,0,83931,"signoff run in the clean clone on the ECO of f23c031: 28 pass, levels OPEN; SIGNOFF FAIL on record alone (wire length 272,520 um against 281,940 recorded at top-15 in the clone's tree)"
+top-16,top,signoff,14.46,0,5.51,,0,83931,"signoff run on the ECO of f23c031: SIGNOFF OPEN, 29 pass, only levels open; port skew 27.7 ps, TT clock slew 40.1 ps, data slew 312.9 ps, IR 1.167% VDD and 0.771% VSS, DRC 0, mutants 27 of 30; record passes (figures recorded by the identical run before it)"
+top-16,top,checks,,,,,,,"own checks: scan 17 chains, gating 97.8%, SLVT 2.1%, broadcast 7 cycles, hand-off arcs within 0.6 ps (scan_out clock-to-output 731.5 ps, was 1,055.9), flat timing func setup +12.1 ps and hold +2.9 ps, power full 91.73 mW, idle 6.6%, partial 20.3%: all pass"

@@ -17,16 +17,16 @@ cse_tile,wire_length_um,160246
 cse_top,bench_position_cycles,116
 cse_top,bench_power_end_ns,46387
 cse_top,bench_power_start_ns,3008
-cse_top,cell_area_um2,5964.47
+cse_top,cell_area_um2,5953.01
 cse_top,core_area_um2,83931.3
 cse_top,die_area_um2,83931.3
 cse_top,excepted_endpoints,1862
 cse_top,exceptions,26
-cse_top,hold_slack_ns,0.005232
+cse_top,hold_slack_ns,0.00551
 cse_top,max_delays_ns,3.886
 cse_top,period_ns,0.943
-cse_top,power_mw,112.56
-cse_top,setup_slack_ns,0.004845
+cse_top,power_mw,112.549
+cse_top,setup_slack_ns,0.014463
 cse_top,synth_cells,32661
 cse_top,timed_endpoints,30650
-cse_top,wire_length_um,281943
+cse_top,wire_length_um,272861
