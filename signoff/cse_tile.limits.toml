@@ -21,6 +21,11 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.060]
 
+# One timing position per 138 core cycles at 7.68 Msps, at the tile's own ports
+[[goal]]
+figure = "bench_position_cycles"
+max = 138
+
 # Outline at the specification's 62% starting utilization of the scan netlist
 [[goal]]
 figure = "die_area_um2"
