@@ -41,6 +41,7 @@ reset-x:
 # The tile's own bench, the bench faults and the clock-gate simulation
 -include tb/bench.mk
 -include tb/gating/gating.mk
+-include tb/reset_min.mk
 
 # Hand-off views for chip integration and their port-arc check
 -include flow/handoff/handoff.mk
@@ -74,7 +75,7 @@ ci-flow: tile-place tile-check tile-early
 
 # The simulations' sign-off groups of both levels run beside the flow.
 ci:
-	$(MAKE) check-cases model-test reset-x
+	$(MAKE) check-cases model-test reset-x bench-reset-min bench-reset-min-faults
 	$(MAKE) -j3 --output-sync=target signoff-quick-tile signoff-quick-top ci-flow
 
 # Every level to GDS (the top through its timing ECO), the tile's views from

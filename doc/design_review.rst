@@ -233,7 +233,8 @@ the designers' own findings. Tile runs are those of the tile's own testbench
      - The specification gives one core cycle, from the RTL: the tile
        registers its pin once and every gate enable includes that register,
        so the next edge clears every flop.
-     - tile run ``reset_min`` (8-cycle resets, not yet one cycle)
+     - tile run ``reset_min`` (8-cycle resets) and ``make bench-reset-min``
+       (one-cycle resets, a write and field 0 in the first cycle after)
 
 Bench runs are named by their ``+test`` argument. ``tb/reset_x`` is the
 four-state reset simulation, and the two floorplan checks run on the placed

@@ -358,6 +358,50 @@ bits       end-of-block beat
 [23:0]     the phase increment used for the block
 =========  =============================================
 
+Tile reset
+~~~~~~~~~~
+
+The tile has no reset synchronizer. Its ``core_rst_n`` must be synchronous to
+``core_clk``, and in the engine it is the output of the second register of
+the top's reset pipeline. The tile registers the pin once on the ungated
+clock, and that register resets every flop and opens every clock gate in the
+tile for the next edge. The pin must be low for at least **one core cycle**,
+that is at one rising edge of ``core_clk`` with its setup and hold met.
+
+Cycles below are counted at the tile's ports, with cycle 0 the first cycle in
+which the pin is high again.
+
+=====  ==========================================================================
+cycle  at the tile's ports
+=====  ==========================================================================
+-1     the last cycle with ``core_rst_n`` low (for a reset of one cycle, the
+       only one)
+0      ``core_rst_n`` high. The edge at the end of this cycle still resets the
+       tile and sets the phase increment to the reset value of ``tile_id``. A
+       ``cfg_`` write or a ``bc_`` beat from the pin's fall up to this cycle is
+       lost.
+1      the first cycle whose ``cfg_`` write and ``bc_`` beats the tile takes.
+       ``bc_ready`` and ``cand_valid`` are low.
+2      ``bc_ready`` is high. As in any block, it falls two cycles after field 0.
+=====  ==========================================================================
+
+``bc_ready`` and ``cand_valid`` are low from the second cycle after the pin
+falls through cycle 1. A ``cand_`` beat in the cycle after the pin falls still
+belongs to the block that the reset cuts, and the tile sends nothing more of
+that block. Its credits are four again in cycle 1, so the top's buffer must be
+empty by then.
+
+A block may start in cycle 1, one cycle before ``bc_ready`` rises. A write in
+cycle 1 applies to a block whose field 0 comes in cycle 2 or later, because
+the tile takes the increment that was last written before field 0 (see
+*Broadcast sequence*). For example, with a write and field 0 both in cycle 1,
+the block runs at the reset increment of ``tile_id`` and the written
+increment applies from the following block.
+
+In the engine the tile's pin rises one cycle after the top's own reset ends,
+so the tile's reset ends two cycles after the top's. The top starts no block
+before it sees ``bc_ready``, and its first ``cfg_`` write comes much later.
+
 Requests that meet
 ------------------
 

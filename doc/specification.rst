@@ -241,12 +241,12 @@ A tile's ``core_rst_n`` pin is synchronous to ``core_clk``. The tile
 registers it once on the ungated clock, and the enable of every clock gate in
 the tile, the entry gate and each gate below it, includes that registered
 reset. A pin that is low at one rising edge of ``core_clk`` therefore opens
-every gate for the next edge, and that edge clears every flop with a reset.
-The tile's pin must be low for at least **one core cycle**, with its setup and
-hold to ``core_clk`` met, and the tile leaves reset one cycle after the pin
-rises. In the engine the pin comes from the second register of the top's
-reset pipeline, so a tile's reset lasts as long as the top's synchronized core
-reset, about 21 core cycles for a 20 ns reset at the top's pin.
+every gate for the next edge, and that edge clears every flop with a reset, so
+one core cycle is enough. The interface gives the tile's reset cycle by cycle
+under *Tile reset*. In the engine the pin comes from the second register of
+the top's reset pipeline, so a tile's reset lasts as long as the top's
+synchronized core reset, about 21 core cycles for a 20 ns reset at the top's
+pin.
 
 Tile
 ----
@@ -298,17 +298,18 @@ operand isolation, so a masked root does not toggle.
 Energy and candidates
 ~~~~~~~~~~~~~~~~~~~~~
 
-The energy unit walks the hand-off bank during pass 1 and takes each lane as
-soon as it has finished, at two cycles for each lane and root. For each lane
-and root it forms E, the exact energy over both antennas, and compares it with
-the block's threshold T. Each position above the threshold becomes a
-candidate of five 64-bit beats, and the block ends with one end-of-block beat
-that carries the block's tile mask. Formats and order are in the interface
-under *Candidate link*. Beats wait in an eight-beat FIFO. When it is full the
-walk waits, ``bc_ready`` stays low and the top starts no block, so a flood of
-candidates slows the search, and finally the sample link, instead of
-overwriting results. ``bc_ready`` means that no block is in flight and the
-hand-off bank is empty.
+The energy unit starts its walk when lane 0 has finished pass 1 and takes the
+lanes in order, two cycles for each lane and root. It reads antenna 0 from the
+hand-off bank and antenna 1 straight from the accumulators. The lanes finish
+one cycle apart, so the walk never waits for one. For each lane and root it
+forms E, the exact energy over both antennas, and compares it with the block's
+threshold T. Each position above the threshold becomes a candidate of five
+64-bit beats, and the block ends with one end-of-block beat that carries the
+block's tile mask. Formats and order are in the interface under *Candidate
+link*. Beats wait in an eight-beat FIFO. When it is full the walk waits,
+``bc_ready`` stays low and the top starts no block, so a flood of candidates
+slows the search, and finally the sample link, instead of overwriting results.
+``bc_ready`` means that no block is in flight and the hand-off bank is empty.
 
 Candidate link
 ~~~~~~~~~~~~~~
@@ -442,13 +443,15 @@ rotator output                8         rounding adds the input's own noise, sat
                                         beyond the input's magnitude
 product sum                   13        exact
 accumulators, halves          21        exact, at most 2^19
-energy E                      42        exact, at most 2^40
-E32                           32        E rounded by 8 bits, saturates only near 2^40
+energy E                      41        exact, at most 2^39, as wide as T for the compare
+E32                           32        round_8(E) is at most 2^31, so the saturation is a
+                                        guard that no input reaches
 power estimate P              25        at most 2^24 + 255
 P_est                         17        at most 2^16
-threshold T                   41        (P_est f) << 8 is below 2^40
+threshold T                   41        the 33-bit product P_est f shifted by 8, below 2^40
+                                        because P_est is at most 2^16
 position within the period    18        a period of at most 262,144 samples (34 ms)
-running sum                   40        256 full-scale periods, fills the 64-bit word
+running sum                   40        511 full-scale periods, fills the 64-bit word
 CORDIC inputs                 22        normalized, 22 steps, error at most 8.2 angle LSB
 ============================  ========  =========================================================
 
@@ -516,11 +519,21 @@ independent of the others, so each reaches the correlation output with the
 same gain ``sum |c|^2``, and the ratio of signal to quantization noise at the
 lane output equals the one at its input.
 
-E sums four squares of at most 2^38 each, so it is at most 2^40 and 42 bits
-hold it exactly. E32 = usat_32(round_8(E)) keeps the full range in 32 bits and
-saturates only when E is within 128 of its maximum 2^40. Its rounding noise
-has a standard deviation of 74 LSB of E, more than 90 dB under the spread of E
-for noise alone.
+The energy is bounded by the magnitude of F rather than by its components. A
+rotated sample has ``|y|`` at most 128 sqrt(2) and a tap ``|c|`` at most
+8 sqrt(2), so each product y c* has a magnitude of at most 2^11. An antenna's
+full correlation then has ``|F|`` at most 2^19, and FI^2 + FQ^2 is at most
+2^38. E sums the two antennas, so it is at most 2^39. The tile forms each
+antenna's energy in 40 bits and E in 41, the width of T, and both are exact.
+For example, the tile bench's threshold case sends samples of -128 and taps of
+-8 at a phase increment of 0, where the rotator returns (-128, -127). Each
+antenna's F is then 256 (2040 - 8j), and the model gives E32 = 0x7F01_0000,
+just under 2^31.
+
+E32 = usat_32(round_8(E)) is at most 2^31, so it never saturates. The
+saturation stays in the RTL as a guard that no input reaches. The rounding
+noise of E32 has a standard deviation of 74 LSB of E, more than 90 dB under
+the spread of E for noise alone.
 
 Power estimate and threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -538,8 +551,9 @@ antenna's mean ``|y|^2``, so E averages E_noise = ``sum |c|^2`` mean(s). The
 threshold T = (P_est f) << 8 is therefore 256 f / ``sum |c|^2`` times E_noise.
 The shift of 8 makes f = 256 sit near the noise at 65,536 / ``sum |c|^2``,
 which is 13 times E_noise (11.2 dB) for our replicas. One step of f moves T by
-0.05 E_noise, and the 16 bits of f reach 35 dB over the noise. P_est needs 17
-bits and f 16, so T is below 2^40 and fits the 41-bit field.
+0.05 E_noise, and the 16 bits of f reach 35 dB over the noise. P_est is at most
+2^16 and f at most 2^16 - 1, so T is below 2^40 and fits the 41-bit field.
+Because E is at most 2^39, a threshold of 2^39 or more passes no position.
 
 E over two antennas of noise alone is a chi-square variable with four degrees
 of freedom, so P(E > r E_noise) = e^(-2r) (1 + 2r). There are 24 compares per
@@ -563,13 +577,13 @@ estimate's own 0.14 dB. A cell peak lies well above T and is not affected.
 Combiner sums
 ~~~~~~~~~~~~~
 
-A running sum adds at most 2^32 - 1 a period, so 40 bits hold 256 full-scale
-periods (5.1 s at 20 ms) before saturating. A strong cell at the reference
-level gives E32 of about 2.0e7 and saturates only after about 54,000 periods
-(18 minutes). Forty bits also fill the 64-bit running-table word with the
-hypothesis, root, position and valid bit. The position within the period has
-18 bits, which holds the 153,600 samples of a 20 ms period and any period up
-to 262,144 samples.
+A running sum adds at most 2^31 a period, the largest E32, so 40 bits hold 511
+full-scale periods (10.2 s at 20 ms) before saturating. A strong cell at the
+reference level gives E32 of about 2.0e7 and saturates only after about 54,000
+periods (18 minutes). Forty bits also fill the 64-bit running-table word with
+the hypothesis, root, position and valid bit. The position within the period
+has 18 bits, which holds the 153,600 samples of a 20 ms period and any period
+up to 262,144 samples.
 
 CORDIC
 ~~~~~~
@@ -655,10 +669,10 @@ Both fit in 21 bits. The full correlation is F = A + B.
 Energy and candidates
 ~~~~~~~~~~~~~~~~~~~~~
 
-E = sum over both antennas of (FI^2 + FQ^2), exact in 42 bits. A lane and root
-become a candidate when the tile and the root are enabled for the block and
-E > T. Its header carries E32 = usat_32(round_8(E)). A tile sends the
-candidates of a block in the order lane 0 root 0, lane 0 root 1, ... lane
+E = sum over both antennas of (FI^2 + FQ^2), exact and at most 2^39. A lane
+and root become a candidate when the tile and the root are enabled for the
+block and E > T. Its header carries E32 = usat_32(round_8(E)). A tile sends
+the candidates of a block in the order lane 0 root 0, lane 0 root 1, ... lane
 ``LANES``-1 root 2, then its end-of-block beat.
 
 Combiner
@@ -914,25 +928,48 @@ Throughput
 ~~~~~~~~~~
 
 One timing position is due every 138.02 core cycles (1.06 GHz / 7.68 Msps).
-A block takes 2(256 + ``LANES`` - 1) cycles of broadcast. The walk takes six
-cycles for each lane (two for each root) while the lanes finish one cycle
-apart, so it ends about 5 ``LANES`` + 1 cycles after the last sample, plus
-about four cycles of lane pipeline. The ``bc_ready`` return through the port
-registers and the field lead of the next block add about 15 cycles.
+A block takes 2(256 + ``LANES`` - 1) cycles of broadcast. Lane 0 holds the sum
+of its last tap six cycles after that tap's beat, which comes ``LANES`` - 1
+beats before the end of the pass, and the walk reads its first entry one
+cycle later. It then reads for 6 ``LANES`` cycles, and its last read passes
+the five pipeline stages of the energy unit (read register, squares, antenna
+energy, sum over the antennas, compare). The walk's last cycle is the one
+after that, 5 ``LANES`` + 13 cycles after the block's last beat.
+
+The next block's first beat comes 18 cycles after the walk's last cycle. One
+cycle writes the end-of-block beat and ends the walk, ``bc_ready`` passes the
+tile's register and the top's port register, where the scheduler commits the
+next block in the same cycle, field 0 reaches the tile five cycles after the
+commit (the sequencer, the read stage, S1, S2 and S3), and the first beat
+follows ten cycles after field 0. A block without candidates therefore
+repeats every 2(256 + ``LANES`` - 1) + 5 ``LANES`` + 30 cycles. In the table
+the walk's tail counts the cycles after the last beat up to the walk's last
+cycle, and the return and lead those between it and the next first beat.
 
 =====  ======  ==========  ===============  ===========  =============  =========  ==========
 lanes  block   walk tail   return and lead  total        per position   margin     lane duty
 =====  ======  ==========  ===============  ===========  =============  =========  ==========
-4      518     25          15               558          139.5          -1.1%      93.8%
-5      520     30          15               565          113.0          18.1%      75.4%
-6      522     35          15               572          95.3           30.9%      63.0%
+4      518     33          17               568          142.0          -2.9%      93.8%
+5      520     38          17               575          115.0          16.7%      75.4%
+6      522     43          17               582          97.0           29.7%      63.0%
 =====  ======  ==========  ===============  ===========  =============  =========  ==========
 
-Five lanes keep up with 18% to spare and run the lanes at 75% duty. Four
-lanes fall 1.1% short with the present ``bc_ready`` rule. They would keep up
-only if the next block's fields could overlap the walk's tail, which is safe
-because the hand-off bank is next written at the end of that block's pass 0.
-The workload run measures the figure (``bench_position_cycles``, at most 138).
+The table is calculated from the RTL. The lane duty is the block's broadcast
+against the 138.02 ``LANES`` cycles in which its positions arrive. Five lanes
+keep up with 16.7% to spare. Four lanes fall 2.9% short, so the sample link
+would stall. They would keep up only if the next block could start during the
+walk, but the walk reads antenna 1 straight from the accumulators that the
+next block's pass 0 overwrites, so that needs a second hand-off bank.
+
+A candidate costs ten more cycles while the FIFO has room. Its compare stops
+the walk, which drops the reads behind it, goes back to the candidate's lane
+and root and sends the five beats before it goes on. The tile's workload run
+measures the figure (``bench_position_cycles``, at most 138) on 32 blocks
+started back to back, each field 0 six cycles after ``bc_ready`` rises, as the
+top starts them. The 31 periods between their field 0s hold five candidates
+and take 31 x 575 + 5 x 10 = 17,875 cycles, which is 115.3 cycles a position,
+and the bench rounds that up to **116**. The engine's workload run also gives
+116 (18,445 cycles for 160 positions of its backlog).
 
 Cells and flops
 ~~~~~~~~~~~~~~~
