@@ -105,12 +105,33 @@ def load_power(prefix):
     }
 
 
+def load_leakage(prefix):
+    with open(prefix + ".log") as stream:
+        text = stream.read()
+    error = re.search(r"(?m)^(Error|\[ERROR).*$", text)
+    if error:
+        raise Unread(f"STA: {error.group(0)}")
+    with open(prefix + ".json") as stream:
+        groups = json.load(stream)
+    with open(prefix + ".tiles.json") as stream:
+        tiles = json.load(stream)
+    if len(tiles) != 8:
+        raise Unread(f"{len(tiles)} tiles in the instance report, 8 expected")
+    total = groups["Total"]["leakage"] - groups["Macro"]["leakage"] - groups["Pad"]["leakage"]
+    if total <= 0:
+        raise Unread("no standard-cell leakage reported")
+    tile_leakage = [tile["leakage"] for tile in tiles]
+    return {"total": total, "tiles": sum(tile_leakage), "tile_max": max(tile_leakage),
+            "top": total - sum(tile_leakage)}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--load", nargs=2, action="append", metavar=("NAME", "RUN"), required=True)
+    parser.add_argument("--leakage", action="append", default=[], metavar="CORNER")
     arguments = parser.parse_args()
 
     print(f"Standard-cell power at TT, {arguments.stage}")
@@ -174,6 +195,20 @@ def main():
     else:
         print("no ratio: full load not measured")
         failures.append("full load not measured")
+
+    if arguments.leakage:
+        print()
+        print("Standard-cell leakage at each corner, full load's signal probabilities, SRAMs left out")
+        print(f"{'corner':8} {'engine mW':>10} {'top mW':>8} {'tiles mW':>9} {'one tile mW':>12}")
+    for corner in arguments.leakage:
+        try:
+            leakage = load_leakage(f"{arguments.build}/leakage_{corner}")
+        except (OSError, ValueError, KeyError, Unread) as error:
+            failures.append(f"leakage at {corner}: {error}")
+            print(f"{corner:8} not measured: {error}")
+            continue
+        print(f"{corner:8} {1e3 * leakage['total']:>10.3f} {1e3 * leakage['top']:>8.3f} {1e3 * leakage['tiles']:>9.3f}"
+              f" {1e3 * leakage['tile_max']:>12.3f}")
 
     print()
     if failures:

@@ -27,6 +27,7 @@ endif
 
 # Loads and the bench runs that give them
 POWER_LOADS := full partial idle
+POWER_LEAKAGE_CORNERS := SS TT FF
 POWER_RUN_full ?= +test=workload
 POWER_RUN_partial ?= +test=partial
 POWER_RUN_idle ?= +test=idle
@@ -47,9 +48,11 @@ check-power:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(POWER_CORES) power-runs
 	python3 checks/power/evaluate.py --build $(POWER_BUILD) --period-ns $(POWER_PERIOD_NS) \
 	  --stage "$(POWER_STAGE_TEXT)" $(foreach load,$(POWER_LOADS),--load $(load) "$(POWER_RUN_$(load))") \
+	  $(foreach corner,$(POWER_LEAKAGE_CORNERS),--leakage $(corner)) \
 	  | tee $(POWER_BUILD)/report.txt; exit $${PIPESTATUS[0]}
 
-power-runs: $(foreach load,$(POWER_LOADS),$(POWER_BUILD)/$(load).power.json)
+power-runs: $(foreach load,$(POWER_LOADS),$(POWER_BUILD)/$(load).power.json) \
+  $(foreach corner,$(POWER_LEAKAGE_CORNERS),$(POWER_BUILD)/leakage_$(corner).json)
 
 # Stamps that change with the inputs named above, so that a new netlist,
 # SPEF or run is picked up even when its file is older than the results
@@ -126,3 +129,10 @@ $(POWER_BUILD)/%.power.json: $(POWER_BUILD)/%.saif $(POWER_BUILD)/tile.spef $(PO
 	  POWER_TILE_SPEF=$(POWER_BUILD)/tile.spef POWER_TOP_SPEF=$(POWER_BUILD)/top.spef POWER_SAIF=$< \
 	  POWER_SAIF_SCOPE=$(POWER_SAIF_SCOPE) POWER_REPORT=$(POWER_BUILD)/$*.power \
 	  sta -no_init -exit -threads 1 checks/power/power.tcl > $(POWER_BUILD)/$*.sta.log 2>&1 || true
+
+# Leakage at each corner of the kit's libraries, on the full load's activity
+$(POWER_BUILD)/leakage_%.json: $(POWER_BUILD)/full.saif $(POWER_BUILD)/tile.v $(POWER_BUILD)/top.v checks/power/leakage.tcl
+	POWER_LEAKAGE_CORNER=$* POWER_TILE_NETLIST=$(POWER_BUILD)/tile.v POWER_TOP_NETLIST=$(POWER_BUILD)/top.v \
+	  POWER_SDC=constraints/cse_top_func.sdc POWER_SAIF=$< POWER_SAIF_SCOPE=$(POWER_SAIF_SCOPE) \
+	  POWER_REPORT=$(POWER_BUILD)/leakage_$* sta -no_init -exit -threads 1 checks/power/leakage.tcl \
+	  > $(POWER_BUILD)/leakage_$*.log 2>&1 || true

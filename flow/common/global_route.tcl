@@ -35,9 +35,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_dont_use [get_lib_cells $hold_cells]
+repair_hold_smallest $hold_cells $hold_margin $setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt

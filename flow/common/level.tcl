@@ -6,6 +6,7 @@ foreach name {design threads build func_sdc vts dont_use signal_layers clock_lay
   set $name [set ${level}_$name]
 }
 source flow/common/libraries.tcl
+source flow/common/hold_cells.tcl
 set_thread_count $threads
 
 # Views at the slow and fast corners, the database and the functional SDC

@@ -265,23 +265,66 @@ proc scan_read_chains {file_name} {
   return $chains
 }
 
-# Reorder each chain, its two ends kept, so that the clock arrives no later
-# at a flop than at the one before it: the shift paths then need no hold
-# buffers. Flops whose early arrivals fall in one bucket (ps) are walked by
-# location. Only the SI pins are reconnected.
-proc scan_reorder_by_clock {chains bucket row_height} {
+# Reorder each chain, its two ends kept, by clock leaf. The flops on one
+# leaf net follow each other, so that the shift paths between them see only
+# the leaf wire as uncommon clock path. Across leaves the chain goes from
+# late to early arrival: the next leaf is the nearest one whose mean early
+# arrival lies within window (ps) of the latest leaf still to be walked.
+# Only the SI pins are reconnected.
+proc scan_reorder_by_leaf {chains window row_height} {
   set reordered {}
   foreach chain $chains {
-    set groups {}
+    set leaves {}
     foreach inst [lrange $chain 1 end-1] {
-      set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
-      dict lappend groups [expr {int(floor($arrival / $bucket))}] $inst
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
     }
+
+    set keyed {}
+    dict for {leaf flops} $leaves {
+      set arrival 0.0
+      set x 0
+      set y 0
+      foreach inst $flops {
+        set arrival [expr {$arrival + [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]}]
+        lassign [scan_center $inst] flop_x flop_y
+        incr x $flop_x
+        incr y $flop_y
+      }
+      set count [llength $flops]
+      lappend keyed [list [expr {$arrival / $count}] [expr {$x / $count}] [expr {$y / $count}] $leaf]
+    }
+    set remaining [lsort -real -decreasing -index 0 [lsort -index 3 $keyed]]
+
     set order [list [lindex $chain 0]]
-    set descending 0
-    foreach key [lsort -integer -decreasing [dict keys $groups]] {
-      lappend order {*}[scan_serpentine [dict get $groups $key] $row_height $descending]
-      set descending [expr {!$descending}]
+    while {[llength $remaining]} {
+      lassign [scan_center [lindex $order end]] last_x last_y
+      set latest [lindex $remaining 0 0]
+      set best 0
+      set best_distance {}
+      for {set index 0} {$index < [llength $remaining]} {incr index} {
+        lassign [lindex $remaining $index] arrival x y
+        if {$arrival < $latest - $window} {
+          break
+        }
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      set flops [dict get $leaves [lindex $remaining $best 3]]
+      set remaining [lreplace $remaining $best $best]
+
+      # Enter the leaf at whichever end of its walk lies nearer
+      set upward [scan_serpentine $flops $row_height 0]
+      set downward [scan_serpentine $flops $row_height 1]
+      lassign [scan_center [lindex $upward 0]] up_x up_y
+      lassign [scan_center [lindex $downward 0]] down_x down_y
+      if {abs($up_x - $last_x) + abs($up_y - $last_y) <= abs($down_x - $last_x) + abs($down_y - $last_y)} {
+        lappend order {*}$upward
+      } else {
+        lappend order {*}$downward
+      }
     }
     lappend order [lindex $chain end]
 

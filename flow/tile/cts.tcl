@@ -3,6 +3,7 @@ source flow/tile/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/clock_tree.tcl
 source flow/common/scan.tcl
+source flow/common/hold_cells.tcl
 set_thread_count $tile_threads
 
 asap7_read_corners {SS FF} $tile_vts
@@ -40,12 +41,15 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew -corner ss
 
-# Scan order by clock arrival
+# Scan order by clock leaf
 # Neighbours on a chain by location often sit under different gates, and
-# the shift paths then took some 2,300 hold buffers (run tile-08). Each
-# chain keeps its flops and its ends and is walked from late to early clock.
+# the shift paths then took some 2,300 hold buffers (run tile-08). Ordered
+# by arrival alone, most neighbours still hang on different leaves, and
+# the early-late derate on their uncommon clock paths (about 15 ps at FF)
+# took 1,776 of them (run tile-18). Each chain now walks its flops leaf by
+# leaf, from late to early clock.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set chains [scan_reorder_by_clock [scan_read_chains $tile_build/scan_chains.txt] $tile_scan_bucket $row_height]
+set chains [scan_reorder_by_leaf [scan_read_chains $tile_build/scan_chains.txt] $tile_scan_window $row_height]
 scan_write_chains $chains $tile_build/scan_chains_cts.txt
 estimate_parasitics -placement
 write_db $tile_build/4_1_tree.odb
@@ -66,9 +70,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $tile_setup_margin -repair_tns 100 -verbose
-unset_dont_use [get_lib_cells $tile_hold_cells]
-repair_timing -hold -hold_margin $tile_hold_margin -verbose
-set_dont_use [get_lib_cells $tile_hold_cells]
+repair_hold_smallest $tile_hold_cells $tile_hold_margin $tile_setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

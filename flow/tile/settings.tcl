@@ -39,9 +39,10 @@ set tile_clock_layers M4-M5
 set tile_max_routing_layer M5
 
 # Scan
-# Chains are reordered after the tree in buckets of early clock arrival (ps).
+# Chains are reordered after the tree leaf by leaf. The next leaf is the
+# nearest within this window (ps) of the latest early arrival left.
 set tile_scan_chains 8
-set tile_scan_bucket 10
+set tile_scan_window 3
 
 # Placement
 # A target density near the utilization spreads the lanes' adders evenly.

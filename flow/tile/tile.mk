@@ -49,12 +49,12 @@ $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_floorplan.odb flow/tile/place.tcl flo
 	set -o pipefail; $(TILE_OPENROAD) flow/tile/place.tcl 2>&1 | tee $(TILE_BUILD)/logs/3_place.log
 
 # Clock tree and repair at SS and FF
-$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb flow/tile/cts.tcl flow/common/clock_tree.tcl flow/common/scan.tcl \
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb flow/tile/cts.tcl flow/common/clock_tree.tcl flow/common/scan.tcl flow/common/hold_cells.tcl \
   constraints/cse_tile_func.sdc $(TILE_TCL)
 	set -o pipefail; $(TILE_OPENROAD) flow/tile/cts.tcl 2>&1 | tee $(TILE_BUILD)/logs/4_cts.log
 
 # Routing and the final database
-TILE_ROUTE_TCL := flow/common/level.tcl $(TILE_TCL) constraints/cse_tile_func.sdc
+TILE_ROUTE_TCL := flow/common/level.tcl flow/common/hold_cells.tcl $(TILE_TCL) constraints/cse_tile_func.sdc
 $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb flow/common/global_route.tcl $(TILE_ROUTE_TCL)
 	mkdir -p $(TILE_BUILD)/reports
 	set -o pipefail; LEVEL=tile $(TILE_OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(TILE_BUILD)/logs/5_1_grt.log

@@ -34,8 +34,8 @@ TILE_GDS ?=
 export ADDITIONAL_GDS = $(TILE_GDS)
 
 # Library
-# Same choices as the tile: mapped at the slow corner, LVT as the base Vt
-# (flops, tie cells, clock buffers), SLVT for timing repair.
+# Same choices as the tile: mapped at the slow corner to LVT alone (the
+# SLVT cells are barred in the dont-use list), SLVT for timing repair.
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 

@@ -2,6 +2,7 @@
 source flow/top/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/clock_tree.tcl
+source flow/common/hold_cells.tcl
 set_thread_count $top_threads
 
 asap7_read_corners {SS FF} $top_vts
@@ -154,9 +155,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $top_setup_margin -repair_tns 100 -verbose
-unset_dont_use [get_lib_cells $top_hold_cells]
-repair_timing -hold -hold_margin $top_hold_margin -verbose
-set_dont_use [get_lib_cells $top_hold_cells]
+repair_hold_smallest $top_hold_cells $top_hold_margin $top_setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

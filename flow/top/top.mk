@@ -15,9 +15,7 @@ TOP_THREADS := $(if $(TOP_TILE_VIEWS),8,4)
 TOP_PLAN_LEF := $(TOP_BUILD)/cse_tile_plan.lef
 TOP_TILE_STUB := $(TOP_BUILD)/cse_tile_stub.v
 
-# Same mapping as the tile. The platform overwrites DONT_USE_CELLS, so it is
-# given on the command line.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+include flow/top/dont_use.mk
 TOP_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_ORFS_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
@@ -42,7 +40,7 @@ top-gds: $(TOP_BUILD)/6_final.gds
 
 # Synthesis, with cse_tile as a black box. The tile's views are not read
 # for mapping, so a new tile layout restarts the top from its floorplan.
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_TILE_STUB) flow/top/config.mk flow/common/synth_registers.tcl \
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_TILE_STUB) flow/top/config.mk flow/top/dont_use.mk flow/common/synth_registers.tcl \
   constraints/cse_top_func.sdc
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ORFS) clean_synth
@@ -77,12 +75,12 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/place.tcl flow/c
 	set -o pipefail; $(TOP_OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_place.log
 
 # Clock trees, SRAM clocks and repair at SS and FF
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/top/cts.tcl flow/common/clock_tree.tcl \
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/top/cts.tcl flow/common/clock_tree.tcl flow/common/hold_cells.tcl \
   constraints/cse_top_func.sdc $(TOP_TCL) $(TOP_TILE_VIEWS)
 	set -o pipefail; $(TOP_OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/4_cts.log
 
 # Routing and the final database
-TOP_ROUTE_TCL := flow/common/level.tcl $(TOP_TCL) constraints/cse_top_func.sdc
+TOP_ROUTE_TCL := flow/common/level.tcl flow/common/hold_cells.tcl $(TOP_TCL) constraints/cse_top_func.sdc
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl $(TOP_ROUTE_TCL)
 	mkdir -p $(TOP_BUILD)/reports
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_grt.log
