@@ -35,7 +35,10 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_hold_smallest $hold_cells $hold_margin $setup_margin
+repair_hold_smallest $hold_cells $hold_margin $setup_margin [expr {$level eq "top"}]
+if {$level eq "top"} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt

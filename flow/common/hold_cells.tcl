@@ -55,12 +55,15 @@ proc hold_cell_counts {cells} {
   return $counts
 }
 
-proc repair_hold_smallest {cells hold_margin setup_margin} {
+# With guard_setup set, hold repair keeps the setup margin as well and
+# leaves a miss that it can only mend at setup's cost to a later stage.
+proc repair_hold_smallest {cells hold_margin setup_margin {guard_setup 0}} {
+  set guard [expr {$guard_setup ? [list -setup_margin $setup_margin] : {}}]
   unset_dont_use [get_lib_cells $cells]
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin {*}$guard -verbose
   puts "hold cells after repair: [hold_cell_counts $cells]"
   puts "hold cells resized: [downsize_hold_cells $cells $hold_margin $setup_margin]"
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin {*}$guard -verbose
   set_dont_use [get_lib_cells $cells]
   puts "hold cells: [hold_cell_counts $cells]"
 }

@@ -155,7 +155,15 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $top_setup_margin -repair_tns 100 -verbose
-repair_hold_smallest $top_hold_cells $top_hold_margin $top_setup_margin
+repair_hold_smallest $top_hold_cells $top_hold_margin $top_setup_margin 1
+
+# Setup again after hold
+# The refiner's capture registers sit behind the delay chain of the
+# register tree, 23 ps late at SS and 88 ps early at FF against the store
+# they feed. Hold repair buffers them even with the setup margin given,
+# and the long paths from the same pins then missed setup by 40 ps
+# (run top-18). A second setup pass brings their logic up to SLVT.
+repair_timing -setup -setup_margin $top_setup_margin -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -60,9 +60,12 @@ set top_clock_cluster_diameter 25
 
 # Repair margins (ps)
 # Extraction of the routed top took 6.1 ps of hold from the global-route
-# estimate (+3.7 to -2.4 ps, run top-13), so hold is repaired to 12 ps.
+# estimate (+3.7 to -2.4 ps, run top-13). The ECO now repairs hold on the
+# extracted top, so the margin before routing is 8 ps, not 12: at 12 the
+# hold cells on the refiner's wide paths cost up to 24 ps of setup at
+# global route (run top-18).
 set top_setup_margin 5
-set top_hold_margin 12
+set top_hold_margin 8
 
 # Global routing
 set top_layer_adjustments {M2 0.45 M3 0.35 M4 0.35 M5 0.3 M6 0.3 M7 0.3}
