@@ -2,31 +2,31 @@ name,figure,value
 cse_tile,bench_position_cycles,116
 cse_tile,bench_power_end_ns,44961
 cse_tile,bench_power_start_ns,1954
-cse_tile,cell_area_um2,5022.55
+cse_tile,cell_area_um2,4848.45
 cse_tile,core_area_um2,7453.65
 cse_tile,die_area_um2,7490.18
 cse_tile,excepted_endpoints,0
 cse_tile,exceptions,2
-cse_tile,hold_slack_ns,0.002876
+cse_tile,hold_slack_ns,0.002841
 cse_tile,period_ns,0.943
-cse_tile,power_mw,10.9402
-cse_tile,setup_slack_ns,0.012138
+cse_tile,power_mw,10.9072
+cse_tile,setup_slack_ns,0.011153
 cse_tile,synth_cells,31078
 cse_tile,timed_endpoints,19116
-cse_tile,wire_length_um,160246
+cse_tile,wire_length_um,162011
 cse_top,bench_position_cycles,116
 cse_top,bench_power_end_ns,46387
 cse_top,bench_power_start_ns,3008
-cse_top,cell_area_um2,5953.01
+cse_top,cell_area_um2,5849.77
 cse_top,core_area_um2,83931.3
 cse_top,die_area_um2,83931.3
 cse_top,excepted_endpoints,1862
 cse_top,exceptions,26
-cse_top,hold_slack_ns,0.00551
+cse_top,hold_slack_ns,0.005605
 cse_top,max_delays_ns,3.886
 cse_top,period_ns,0.943
-cse_top,power_mw,112.549
-cse_top,setup_slack_ns,0.014463
-cse_top,synth_cells,32661
+cse_top,power_mw,112.175
+cse_top,setup_slack_ns,0.006254
+cse_top,synth_cells,32987
 cse_top,timed_endpoints,30650
-cse_top,wire_length_um,272861
+cse_top,wire_length_um,269261
