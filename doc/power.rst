@@ -9,8 +9,8 @@ and one root. The targets are ratios to full load: idle at most 15% and
 partial at most 30%. The same layouts give the clock-gating share (at least
 90% of flops behind a gate) and the SLVT share (at most 28% of cells).
 
-All figures rest on the routed tile of run tile-10 and the routed top of
-run top-16 after its ECO, which added 16 hold buffers and one clock buffer.
+All figures rest on the routed tile of run tile-18 and the routed top of
+run top-18 after its ECO.
 Each figure appears once, in the tables, so that a rebuilt layout changes
 one place.
 
@@ -21,9 +21,9 @@ Measurement
 item                   value
 =====================  ===========================================================
 command                ``make check-power POWER_STAGE=routed``, tree of commit
-                       f23c031
+                       74fef45
 netlists, parasitics   ``layout/final.v`` and ``parasitics/TT.spef`` written by the
-                       sign-off runs of tile-16 and top-16
+                       sign-off runs of tile-18 and top-18
 corner                 TT, 0.70 V, 25 C, ``core_clk`` 0.943 ns, ``fab_clk`` 2.0 ns
 activity               gate-level run of the top netlist with the tile netlist in
                        all eight places, SAIF over the window, seed 1
@@ -54,20 +54,21 @@ Results
 ==========  ==========  ========  ========  =============  ===============  ========
 load        engine      top       tiles     clock network  share of full    limit
 ==========  ==========  ========  ========  =============  ===============  ========
-full        91.73 mW    5.18 mW   86.55 mW  22.44 mW       100%
-partial     18.59 mW    4.39 mW   14.20 mW  7.04 mW        20.3%            30%
-idle        6.03 mW     2.98 mW   3.05 mW   4.12 mW        6.6%             15%
+full        91.44 mW    5.11 mW   86.32 mW  22.46 mW       100%
+partial     18.51 mW    4.34 mW   14.17 mW  7.03 mW        20.2%            30%
+idle        5.98 mW     2.93 mW   3.05 mW   4.11 mW        6.5%             15%
 ==========  ==========  ========  ========  =============  ===============  ========
 
-Both ratios pass. Leakage is 0.5 to 0.6 mW at every load. The clock network
+Both ratios pass. Leakage at TT is 0.45 to 0.57 mW, depending on the load's
+signal states (see *Leakage* below for the corners). The clock network
 (the trees of both levels and the clock gates) is a quarter of full-load
 power and two thirds of idle power.
 
 ==========  ============================================================
 load        each tile
 ==========  ============================================================
-full        10.70 to 10.90 mW
-partial     5.91 and 5.99 mW for the two enabled tiles, 0.38 mW for each
+full        10.67 to 10.87 mW
+partial     5.98 and 5.90 mW for the two enabled tiles, 0.38 mW for each
             of the six masked ones
 idle        0.38 mW
 ==========  ============================================================
@@ -82,25 +83,24 @@ full rate whatever the root mask, and only the lanes drop to one root.
 
 The partial ratio holds only while the top's own power with the search off
 stays below one tile's full-load power, since six tiles and two roots are
-gated and the top is not. The check compares the two: 2.85 mW against
-10.90 mW for the largest tile, which passes.
+gated and the top is not. The check compares the two: 2.93 mW against
+10.79 mW for the mean tile, which passes.
 
-The tile's own sign-off run gave 10.69 mW at TT for a tile alone on the
-top's workload (tile-10), which agrees with the tiles in the engine run. Its
-own testbench's workload gives 10.94 mW on the same layout (tile-15).
+The tile's own sign-off run gives 10.91 mW at TT on its own testbench's
+workload (tile-18), which agrees with the tiles in the engine run.
 
 Clock gating
 ------------
 
 ``make check-gating`` counts the flops with a clock gate between them and
-the clock port, on the routed netlists (tree of commit f23c031).
+the clock port, on the routed netlists (tree of commit 74fef45).
 
 ==================  =======  =======  =======  ======  =============
 level               flops    gated    ungated  share   layout
 ==================  =======  =======  =======  ======  =============
-tile                4,722    4,640    82       98.3%   tile-10
-top                 7,092    6,776    316      95.5%   top-16
-engine (8 tiles)    44,868   43,896   972      97.8%   tile-10, top-16
+tile                4,722    4,640    82       98.3%   tile-18
+top                 7,092    6,776    316      95.5%   top-18
+engine (8 tiles)    44,868   43,896   972      97.8%   tile-18, top-18
 ==================  =======  =======  =======  ======  =============
 
 The tile's 82 ungated flops are the ``cfg_`` port registers and
@@ -115,21 +115,42 @@ SLVT share
 ----------
 
 ``make check-slvt`` counts the standard cells of each Vt on the routed
-netlists, leaving out taps, fill and decaps (tree of commit f23c031).
+netlists, leaving out taps, fill and decaps (tree of commit 74fef45).
 
 ==================  =======  =======  =====  ======  ===============
 level               cells    LVT      SLVT   share   layout
 ==================  =======  =======  =====  ======  ===============
-tile                33,723   33,414   309    0.9%    tile-10
-top                 39,957   35,923   4,034  10.1%   top-16
-engine (8 tiles)    309,741  303,235  6,506  2.1%    tile-10, top-16
+tile                32,241   31,920   321    1.0%    tile-18
+top                 40,350   39,793   557    1.4%    top-18
+engine (8 tiles)    298,278  295,153  3,125  1.0%    tile-18, top-18
 ==================  =======  =======  =====  ======  ===============
 
-In the tile, every SLVT cell comes from timing repair, because the tile's
-synthesis maps to LVT alone. The top's synthesis loads both Vts and has no
-SLVT don't-use list, so it already maps 5,184 of its 32,661 cells to SLVT
-(``build/top/1_synth.v`` of top-16), and placement and repair bring that to
-4,034 of 39,957. Both levels stay far below the limit.
+Both levels are synthesized on LVT alone, so every SLVT cell comes from
+timing repair. Until top-16 the top's synthesis loaded both Vts without an
+SLVT don't-use list and mapped 5,184 of its 32,661 cells to SLVT, and the
+routed top held 4,034 SLVT cells of 39,957 (10.1%). Both levels stay far
+below the limit.
+
+Leakage
+-------
+
+``make check-power`` also reports the standard cells' leakage at each corner
+of the kit's libraries, on the netlists above with the full load's signal
+probabilities. Each corner is read in a session of its own.
+
+==========================  ==========  ==========  ==========  =============
+corner                      engine      top         tiles       one tile
+==========================  ==========  ==========  ==========  =============
+SS (0.63 V, 100 C)          4.309 mW    0.615 mW    3.694 mW    0.462 mW
+TT (0.70 V, 25 C)           0.454 mW    0.066 mW    0.388 mW    0.049 mW
+FF (0.77 V, 0 C)            0.250 mW    0.037 mW    0.213 mW    0.027 mW
+==========================  ==========  ==========  ==========  =============
+
+At SS the die is hot, and leakage is 9.5 times that at TT, or 4.7% of the
+full-load power at TT. The layouts of tile-10 and top-16 leaked 4.559 mW at
+SS and 0.497 mW at TT on the same measurement. Most of the 0.25 mW saved at
+SS is the top's (0.846 to 0.615 mW), now that it is synthesized on LVT
+alone.
 
 What the figures leave out
 --------------------------
@@ -141,8 +162,8 @@ What the figures leave out
   4.8 mW in all, and the IR analysis uses those figures. Added to every
   load as a constant, they would give 96.4 mW at full load, and ratios of
   11.1% (idle) and 24.1% (partial). These three numbers are estimates.
-* **Corners.** Power is measured at TT alone. Nothing was measured at SS or
-  FF.
+* **Corners.** Dynamic power is measured at TT alone, and leakage at SS,
+  TT and FF.
 * **Glitches.** The gate-level run has no cell delays, so glitch power is
   missing.
 * **Workload.** Each load is one synthetic case from ``model/gen_cases.py``
