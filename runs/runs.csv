@@ -58,3 +58,16 @@ top-17,top,signoff,,,,,,83931,"signoff run on the ECO of f59b16e: routing and lv
 top-17,top,signoff,8.67,0,6.00,,0,83931,"signoff run in the clean clone on the ECO of f23c031: 28 pass, levels OPEN; SIGNOFF FAIL on record alone (wire length 272,520 um against 281,940 recorded at top-15 in the clone's tree)"
 top-16,top,signoff,14.46,0,5.51,,0,83931,"signoff run on the ECO of f23c031: SIGNOFF OPEN, 29 pass, only levels open; port skew 27.7 ps, TT clock slew 40.1 ps, data slew 312.9 ps, IR 1.167% VDD and 0.771% VSS, DRC 0, mutants 27 of 30; record passes (figures recorded by the identical run before it)"
 top-16,top,checks,,,,,,,"own checks: scan 17 chains, gating 97.8%, SLVT 2.1%, broadcast 7 cycles, hand-off arcs within 0.6 ps (scan_out clock-to-output 731.5 ps, was 1,055.9), flat timing func setup +12.1 ps and hold +2.9 ps, power full 91.73 mW, idle 6.6%, partial 20.3%: all pass"
+tile-18,tile,tree,5.37,0,4.56,,,4865,"chains walked leaf by leaf (shift misses before repair 1,776 to 329), hold cells downsized: 432 HB1, 29 HB2, 14 HB3, 99 HB4 (tile-10: 1,966 HB4)"
+tile-18,tile,grt,3.87,0,6.03,0,,4884,"hold cells 506 HB1, 28 HB2, 32 HB3, 61 HB4"
+tile-18,tile,signoff,11.15,0,2.84,,0,7490.2,"signoff run (then with --record): SIGNOFF OPEN, 26 pass, mutants 25 of 30; cell area 4,848.4 um2 (tile-10: 5,022.5), power 10.91 mW on its own workload"
+tile-18,tile,release,11.15,0,2.84,,0,7490.2,"signoff run --release on 74fef45: SIGNOFF FAIL, 27 groups pass, mutants 25 of 30 (bar 26); IR 0.127% VDD, 0.119% VSS"
+top-18,top,synth,,,,,,,"synthesis on LVT alone: 32,987 cells, 0 SLVT (top-16: 5,184 of 32,661)"
+top-18,top,place,-10.00,-23.17,18.67,,,67502,"LVT alone, ideal clocks (top-16: +7.62)"
+top-18,top,grt,-24.10,-159.75,,0,,,"first attempt, flow of top-16: hold cells on the refiner capture_beat stems; stopped before detailed route"
+top-18,top,tree,-40.01,,-0.95,,,,"second attempt, hold margin 8 ps and hold repair given the setup margin: stems buffered again; stopped at global route"
+top-18,top,grt,-16.42,-86.35,-13.28,0,,68303,"setup pass after hold at the tree (-22.79) and global route; seven u_link_rx read-pointer endpoints and one refiner scan path"
+top-18,top,route,6.45,0,-15.69,,0,,"extracted, 0 router violations"
+top-18,top,eco,6.25,0,5.60,,0,,"ECO round 1 on the extraction: 92 cells, 183 nets; one refiner leaf split for TT clock slew"
+top-18,top,signoff,6.25,0,5.61,,0,83931,"signoff run --record on 74fef45: SIGNOFF OPEN, 28 pass, only levels open; port skew 21.3 ps, TT clock slew 48.6 ps, data slew 275.4 ps, IR 0.968% VDD and 0.784% VSS, DRC 0, mutants 27 of 30"
+top-18,top,checks,,,,,,,"own checks: scan 17 chains, gating 97.8%, SLVT 1.0%, broadcast 7 cycles, flat timing func setup +4.8 ps and hold +2.6 ps, power full 91.44 mW, idle 6.5%, partial 20.2%, leakage SS 4.309 mW; hand-off arcs within 0.7 ps: all pass"

@@ -71,3 +71,55 @@ the hold miss. The ECO also split one refiner leaf whose eight sinks read
 Hold cells in the routed top: 2,937 ``HB1xp67``, 538 ``HB2xp67``, 585
 ``HB3xp67`` and 2,290 ``HB4xp67`` (6,350 cells, 495 um2), against 6,235
 ``HB4xp67`` (636 um2) at top-16.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/cse_top.toml -j 8 --record`` on the tree of commit
+74fef45 ended SIGNOFF OPEN: 28 checks pass, only ``levels`` is open
+(the tile is OPEN), and ``record`` wrote the new figures. The own checks ran
+on the same layouts (``make checks``, ``make check-power POWER_STAGE=routed``,
+``make handoff check-handoff``) and all passed.
+
+==================================  =========================  =========================
+figure                              top-16 (tile-10)           top-18 (tile-18)
+==================================  =========================  =========================
+setup, func SS                      +14.46 ps                  +6.25 ps
+hold, func FF                       +5.51 ps                   +5.61 ps
+port skew, core, SS                 27.7 ps                    21.3 ps
+clock slew, TT                      40.1 ps                    48.6 ps
+data slew, SS                       312.9 ps                   275.4 ps
+IR drop VDD, VSS                    1.167%, 0.771%             0.968%, 0.784%
+top cell area                       5,953.0 um2                5,849.8 um2
+top wire length                     272,861 um                 269,261 um
+top SLVT cells (routed)             4,034 of 39,957 (10.1%)    557 of 40,350 (1.4%)
+flat timing, func setup SS          +12.1 ps                   +4.8 ps
+flat timing, hold FF (both modes)   +2.9 ps                    +2.6 ps
+engine power full, partial, idle    91.73, 18.59, 6.03 mW      91.44, 18.51, 5.98 mW
+idle and partial ratios             6.6%, 20.3%                6.5%, 20.2%
+leakage SS, TT, FF                  4.559, 0.497, 0.278 mW     4.309, 0.454, 0.250 mW
+==================================  =========================  =========================
+
+Power and leakage are the engine's standard cells on routed parasitics,
+full load's signal probabilities for the leakage. The leakage of top-16 was
+measured with the new check on its netlists and the SAIF of its full-load
+run. The check was seen to fail once on a corner with no report
+(``--leakage SSHOT``: ``FAIL leakage at SSHOT ... POWER FAIL``).
+
+The engine's full-load power fell by only 0.3%: the smaller hold cells and
+the top's LVT cells save a little switching and 0.04 mW of leakage at TT,
+and the tile's longer chains (3.7 mm a tile) switch more wire, which was not measured apart. At SS leakage fell by
+5.5%, most of it in the top.
+
+Left open
+---------
+
+* The top's setup margin fell from 14.5 to 6.3 ps. The seven
+  ``u_link_rx`` read-pointer endpoints are the top's worst paths at every
+  stage, from ``u_history``'s gated write count, whose clock arrives 123 ps
+  after theirs at SS. Useful skew on those seven registers or a placement
+  of ``u_link_rx`` nearer the parser was not tried.
+* The ``capture_beat`` stems still carry hold cells; the setup pass works
+  around them, and the ECO mends what it leaves for hold.
+* Top-18 was not rebuilt from a clean checkout, so its repeatability
+  (``optimize_mirroring``, top-17) is not known for this flow.
