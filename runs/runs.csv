@@ -71,3 +71,4 @@ top-18,top,route,6.45,0,-15.69,,0,,"extracted, 0 router violations"
 top-18,top,eco,6.25,0,5.60,,0,,"ECO round 1 on the extraction: 92 cells, 183 nets; one refiner leaf split for TT clock slew"
 top-18,top,signoff,6.25,0,5.61,,0,83931,"signoff run --record on 74fef45: SIGNOFF OPEN, 28 pass, only levels open; port skew 21.3 ps, TT clock slew 48.6 ps, data slew 275.4 ps, IR 0.968% VDD and 0.784% VSS, DRC 0, mutants 27 of 30"
 top-18,top,checks,,,,,,,"own checks: scan 17 chains, gating 97.8%, SLVT 1.0%, broadcast 7 cycles, flat timing func setup +4.8 ps and hold +2.6 ps, power full 91.44 mW, idle 6.5%, partial 20.2%, leakage SS 4.309 mW; hand-off arcs within 0.7 ps: all pass"
+top-18,top,release,6.25,0,5.61,,0,83931,"signoff run --release on 74fef45: SIGNOFF FAIL, 29 groups pass (record among them), levels fails because the tile is not signed off"

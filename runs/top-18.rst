@@ -79,7 +79,9 @@ Sign-off and own checks
 74fef45 ended SIGNOFF OPEN: 28 checks pass, only ``levels`` is open
 (the tile is OPEN), and ``record`` wrote the new figures. The own checks ran
 on the same layouts (``make checks``, ``make check-power POWER_STAGE=routed``,
-``make handoff check-handoff``) and all passed.
+``make handoff check-handoff``) and all passed. ``signoff run --release`` on
+the same tree then gave SIGNOFF FAIL with 29 groups passed, ``record``
+among them, and ``levels`` failed, as at release 1.0.
 
 ==================================  =========================  =========================
 figure                              top-16 (tile-10)           top-18 (tile-18)

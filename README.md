@@ -123,7 +123,7 @@ top-18. It changes no function: the RTL is the frozen RTL of release 1.0.
 |---|---|
 | commit | 74fef45 (the tree of both release runs and of every figure above; the documents were completed in the commits after it) |
 | `signoff run signoff/cse_tile.toml --release` | SIGNOFF FAIL: 27 groups pass, `mutants` fails at 25 of 30 against 26 |
-| `signoff run signoff/cse_top.toml --release` | TOPRELEASE |
+| `signoff run signoff/cse_top.toml --release` | SIGNOFF FAIL: 29 groups pass, `levels` fails because the tile is not signed off |
 | hand-off views | `make handoff` on the top-18 and tile-18 databases, `build/handoff/MANIFEST`; `make check-handoff` passed at SS and FF, every arc within 0.7 ps |
 
 Release 1.1 is **not signed off**, for the same reason as 1.0: the tile's
