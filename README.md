@@ -131,9 +131,10 @@ mutant bar, and `levels` with it. For integration the outline, the pins and
 the LEF abstract are unchanged (the LEF is the same file as that of
 top-16's views). The core clock's mean insertion delay to the top's flops
 is 616 ps at SS (602 ps at top-15), and the port arcs moved by up to 27 ps
-(sample hold 73.7 ps at SS, was 46.6 ps; `doc/integration.rst`). The
-changes, release 1.0's layouts (tile-10 with top-16, the last run on the
-1.0 RTL and flow) against release 1.1's:
+(sample hold 73.7 ps at SS, was 46.6 ps at top-16; `doc/integration.rst`).
+The table compares the layouts that main held before this release (tile-10
+with top-16, which fixed the `scan_out` arc after release 1.0) with release
+1.1's:
 
 | figure | tile-10, top-16 | tile-18, top-18 |
 |---|---|---|
