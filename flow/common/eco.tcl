@@ -6,7 +6,8 @@
 # One session makes one round (ECO_ROUND, from 1). Round 1 starts from the
 # routed database and its extraction, a later round from the round before.
 # Each round extracts its result and times it; the make rule runs another
-# round while setup or hold misses, three at most. In run top-17 round 2
+# round while setup or hold misses, three at most, and fails the stage when
+# the third still misses. In run top-17 round 2
 # stopped with RSZ-0074 (the global route of a refiner net that its setup
 # repair took up reached one of its four pins), in the same session as
 # round 1 and again in a new session after a fresh global route: a later
@@ -242,7 +243,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && [llength $slow_clock_pins] == 0} 
 } elseif {[eco_round $round $slow_clock_pins] == 0} {
   puts "eco: round $round changed nothing"
   file copy -force $eco_input.spef $eco_output.spef
-  set verdict "done"
+  set verdict [expr {$setup_before >= 0 && $hold_before >= 0 ? "done" : "missing"}]
 } else {
   # Written ahead of the extraction, which drops the router's patches (as
   # in final.tcl): written after it, top-16 lost 7 wires from its GDS and
@@ -255,12 +256,28 @@ if {$setup_before >= 0 && $hold_before >= 0 && [llength $slow_clock_pins] == 0} 
   if {$setup_after >= 0 && $hold_after >= 0} {
     set verdict "done"
   } elseif {$round >= 3} {
-    set verdict "done, still missing after three rounds"
+    set verdict "missing"
   } else {
     set verdict "another round"
   }
 }
 if {![file exists $eco_output.odb]} {
   write_db $eco_output.odb
+}
+
+# Endpoints still missing
+# Named in the log at the end of every round that leaves a miss, so that a
+# later round that stops on an error still leaves them on record.
+if {$verdict ne "done"} {
+  foreach check {max min} corner {ss ff} {
+    foreach path [find_timing_paths -path_delay $check -corner $corner -slack_max 0 -group_path_count 20 \
+                    -endpoint_path_count 1 -sort_by_slack] {
+      puts [format "eco: round %d misses %s %.2f ps at %s" $round [dict get {max setup min hold} $check] \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+if {$verdict eq "missing"} {
+  error "eco: round $round leaves misses that no further round is to mend, see the endpoints above"
 }
 puts "eco: round $round $verdict"

@@ -2,6 +2,7 @@
 source flow/top/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/clock_tree.tcl
+source flow/top/clock_groups.tcl
 source flow/common/hold_cells.tcl
 set_thread_count $top_threads
 
@@ -41,13 +42,55 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# Tile branch
+# The tiles' clock pins go on a branch of their own from the port. With the
+# tiles in the registers' tree, the tree builder put every clock gate in the
+# tiles' subtree and gave each branch its own chain of delay buffers to
+# match the tiles' 353 ps of insertion delay, and the free registers one
+# more chain of 16: the groups behind the gates came out 590 to 755 ps at
+# SS (run top-19). The registers' branch now gets one chain, below.
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_master [[ord::get_db] findMaster $top_clock_root_buffer]
+set root_net [$block findNet core_clk]
+set branches {}
+foreach branch {tiles top} {
+  set buffer [odb::dbInst_create $block $root_master clkbuf_$branch]
+  set net [odb::dbNet_create $block core_clk_$branch]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {[$port_box xMax] + 2000}] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
+  dict set branches $branch [list $buffer $net]
+}
+foreach iterm [$root_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$iterm isOutputSignal] || [string match clkbuf_* [[$iterm getInst] getName]]} {
+    continue
+  }
+  set branch [expr {[$master getName] eq "cse_tile" ? "tiles" : "top"}]
+  $iterm disconnect
+  $iterm connect [lindex [dict get $branches $branch] 1]
+}
+dict for {branch parts} $branches {
+  lassign $parts buffer net
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+}
+
 # Clock trees
-# The tiles' clock pins carry their insertion delay in their views, so the
-# tree builder clocks them early by that delay, and each tile's port flops
-# line up with the S3 registers and the candidate buffers outside.
-clock_tree_synthesis -root_buf $top_clock_root_buffer -buf_list $top_clock_buffers \
+# Built without the sinks' insertion delay, so that the gates are sinks of
+# the same tree as the free registers, and balanced by groups afterwards.
+# The nets are named, the two branches and every gate's output: from the
+# port net the tree builder made a tree of its own for the two branch
+# buffers and left one of them without its input.
+set tree_nets [list core_clk_top core_clk_tiles fab_clk]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $top_clock_root_buffer -buf_list $top_clock_buffers \
   -sink_clustering_enable -sink_clustering_size $top_clock_cluster_size \
-  -sink_clustering_max_diameter $top_clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $top_clock_cluster_diameter -repair_clock_nets -no_insertion_delay
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach box $stack_blockages {
@@ -67,7 +110,7 @@ dict for {name root_net} $sram_clock_pins {
   set pin_y [[$iterm getBBox] yCenter]
   set best ""
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_*_${root_net}_regs [$inst getName]]} {
+    if {![string match clkbuf_leaf_*_${root_net}_top [$inst getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -105,12 +148,12 @@ estimate_parasitics -placement
 # and clock gates stay.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_leaf_[0-9]+_(.*_regs)$} [$inst getName] -> tree]} {
+  if {[regexp {^clkbuf_leaf_[0-9]+_(core_clk_top|fab_clk)$} [$inst getName] -> tree]} {
     dict lappend leaves $tree $inst
   }
 }
 foreach net [$block getNets] {
-  if {![regexp {^clknet_[0-9_]+_(.*_regs)$} [$net getName] -> tree] || ![dict exists $leaves $tree]} {
+  if {![regexp {^clknet_[0-9_]+_(core_clk_top|fab_clk)$} [$net getName] -> tree] || ![dict exists $leaves $tree]} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -136,7 +179,33 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
-trim_delay_chains
+# Groups and the tiles' insertion delay
+# Every gate's group and every leaf of free registers is brought to a
+# common arrival at SS. The registers' branch then gets one chain of delay
+# buffers at its top, so that they arrive with the tiles' own registers,
+# the tiles' clock pins plus their views' insertion delay.
+set pad_buffer BUFx4_ASAP7_75t_L
+set pad_delay [balance_clock_groups core_clk core_clk_top $pad_buffer 20.0 5]
+balance_clock_groups fab_clk fab_clk $pad_buffer $pad_delay 3
+set tile_insertion [view_insertion_delay [dict get $top_tile_libs SS] core_clk]
+for {set round 1} {$round <= 3} {incr round} {
+  set tile_arrival 0.0
+  set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == cse_tile" *] -filter "name == core_clk"]
+  foreach pin $tile_pins {
+    set tile_arrival [expr {$tile_arrival + [get_property $pin arrival_max_rise] / [llength $tile_pins]}]
+  }
+  set register_arrival [register_clock_mean core_clk]
+  set gap [expr {$tile_arrival + $tile_insertion - $register_arrival}]
+  set count [expr {int(round(abs($gap) / $pad_delay))}]
+  puts [format "clock branches: tiles %.1f + %.1f ps, registers %.1f ps, %d buffers on the %s branch" \
+    $tile_arrival $tile_insertion $register_arrival $count [expr {$gap > 0 ? "registers'" : "tiles'"}]]
+  if {$count == 0 || $round == 3} {
+    break
+  }
+  set branch [expr {$gap > 0 ? "top" : "tiles"}]
+  pad_clock_pins [list [[lindex [dict get $branches $branch] 0] findITerm A]] $count $pad_buffer
+  estimate_parasitics -placement
+}
 
 detailed_placement
 estimate_parasitics -placement
@@ -158,26 +227,12 @@ repair_timing -setup -setup_margin $top_setup_margin -repair_tns 100 -verbose
 repair_hold_smallest $top_hold_cells $top_hold_margin $top_setup_margin 1
 
 # Setup again after hold
-# The refiner's capture registers sit behind the delay chain of the
-# register tree, 23 ps late at SS and 88 ps early at FF against the store
-# they feed. Hold repair buffers them even with the setup margin given,
-# and the long paths from the same pins then missed setup by 40 ps
-# (run top-18). A second setup pass brings their logic up to SLVT.
+# Hold repair buffers a stem that a long path shares with a short one even
+# with the setup margin given (the refiner's capture registers in run
+# top-18, 40 ps of setup lost), so a second setup pass follows it.
 repair_timing -setup -setup_margin $top_setup_margin -repair_tns 100 -verbose
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-estimate_parasitics -placement
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded \
-  -fields {capacitance slew fanout} > $top_build/timing_paths_cts.txt
-report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded \
-  >> $top_build/timing_paths_cts.txt
-
-write_db $top_build/4_cts.odb
+# Mirroring follows in a session of its own (flow/top/mirror.tcl).
+write_db $top_build/4_2_repaired.odb

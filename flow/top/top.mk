@@ -75,9 +75,12 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/place.tcl flow/c
 	set -o pipefail; $(TOP_OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_place.log
 
 # Clock trees, SRAM clocks and repair at SS and FF
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/top/cts.tcl flow/common/clock_tree.tcl flow/common/hold_cells.tcl \
-  constraints/cse_top_func.sdc $(TOP_TCL) $(TOP_TILE_VIEWS)
+$(TOP_BUILD)/4_2_repaired.odb: $(TOP_BUILD)/3_place.odb flow/top/cts.tcl flow/top/clock_groups.tcl flow/common/clock_tree.tcl \
+  flow/common/hold_cells.tcl constraints/cse_top_func.sdc $(TOP_TCL) $(TOP_TILE_VIEWS)
 	set -o pipefail; $(TOP_OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/4_cts.log
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_2_repaired.odb flow/top/mirror.tcl constraints/cse_top_func.sdc $(TOP_TCL) $(TOP_TILE_VIEWS)
+	set -o pipefail; $(TOP_OPENROAD) flow/top/mirror.tcl 2>&1 | tee $(TOP_BUILD)/logs/4_mirror.log
 
 # Routing and the final database
 TOP_ROUTE_TCL := flow/common/level.tcl flow/common/hold_cells.tcl $(TOP_TCL) constraints/cse_top_func.sdc
