@@ -36,6 +36,7 @@ reset-x:
 
 # Own checks of what sign-off does not measure
 -include checks/checks.mk
+-include checks/skew/skew.mk
 -include checks/power/power.mk
 
 # The tile's own bench, the bench faults and the clock-gate simulation

@@ -29,7 +29,7 @@ CHECKS_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_256x32.v tb/mo
 CHECKS_ALL_MODELS := $(CHECKS_CELLS) $(CHECKS_MODELS)
 
 .PHONY: checks check-scan check-scan-tile check-scan-top check-scan-bad check-gating check-slvt check-broadcast \
-        check-flat-timing
+        check-flat-timing check-flat-timing-bad
 
 checks: check-scan check-gating check-slvt check-broadcast check-flat-timing
 
@@ -167,3 +167,25 @@ check-flat-timing: $(CHECKS_FLAT_INPUTS)
 	  timeout 3600 sta -exit -no_splash checks/flat_timing/flat_timing.tcl > $(CHECKS_FLAT)/$${mode}_$${corner}.log 2>&1 \
 	  || echo "flat timing: the $$mode $$corner session failed, see $(CHECKS_FLAT)/$${mode}_$${corner}.log"' _ {}
 	set -o pipefail; $(CHECKS_PYTHON) checks/flat_timing/summary.py $(CHECKS_FLAT)/*.log | tee $(CHECKS_FLAT)/result.txt
+
+# The func SS session on the top's parasitics with one loaded net left out,
+# which must fail the summary on that driver
+CHECKS_FLAT_BAD := $(CHECKS_BUILD)/flat_timing_bad
+CHECKS_FLAT_BAD_NET := $(shell cat tests/cases/checks/flat_timing_dropped_net.txt)
+
+check-flat-timing-bad: tests/cases/checks/flat_timing_dropped_net.txt checks/flat_timing/drop_net.py
+	mkdir -p $(CHECKS_FLAT_BAD)
+	rm -f $(CHECKS_FLAT_BAD)/*.log
+	$(CHECKS_PYTHON) checks/flat_timing/drop_net.py $(subst CORNER,SS,$(CHECKS_FLAT_TOP_SPEF)) \
+	  $(CHECKS_FLAT_BAD)/cse_top_SS.spef --net '$(CHECKS_FLAT_BAD_NET)'
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=constraints/cse_top_func.sdc FLAT_CLOCKS=$(CHECKS_FLAT_CLOCKS) \
+	  FLAT_TOP_NETLIST=$(CHECKS_FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECKS_FLAT_TILE_NETLIST) \
+	  FLAT_TOP_SPEF=$(CHECKS_FLAT_BAD)/cse_top_SS.spef FLAT_TILE_SPEF=$(subst CORNER,SS,$(CHECKS_FLAT_TILE_SPEF)) \
+	  FLAT_REPORTS=$(CHECKS_FLAT_BAD) timeout 3600 sta -exit -no_splash checks/flat_timing/flat_timing.tcl \
+	  > $(CHECKS_FLAT_BAD)/func_SS.log 2>&1 || true
+	if $(CHECKS_PYTHON) checks/flat_timing/summary.py $(CHECKS_FLAT_BAD)/func_SS.log > $(CHECKS_FLAT_BAD)/result.txt; then \
+	  cat $(CHECKS_FLAT_BAD)/result.txt; echo "FAIL check-flat-timing-bad: the summary passed without the net's parasitics"; exit 1; \
+	fi
+	grep -F ' drives ' $(CHECKS_FLAT_BAD)/result.txt
+	grep '^FAIL flat timing: .*loaded drivers without parasitics' $(CHECKS_FLAT_BAD)/result.txt
+	@echo "PASS check-flat-timing-bad: the flat timing check fails with $(CHECKS_FLAT_BAD_NET) left unannotated"

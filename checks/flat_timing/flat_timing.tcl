@@ -54,7 +54,50 @@ read_spef $top_spef
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] $tile_spef
 }
-report_parasitic_annotation
+
+# Drivers without parasitics
+# The tool only counts them. Each is listed with the loads on its net, and
+# one that drives a load fails the session's summary, since its wire would
+# be timed as if it had no length.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts $annotation
+set listed 0
+set loaded 0
+set in_list 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> found]} {
+    set in_list 1
+    continue
+  }
+  if {!$in_list || [string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Found } $line]} {
+    break
+  }
+  set name [string trim $line]
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  if {![llength $driver]} {
+    error "flat timing: unannotated driver $name not found in the netlist"
+  }
+  set loads 0
+  foreach net [get_nets -quiet -of_objects $driver] {
+    incr loads [llength [get_pins -quiet -leaf -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  puts "flat timing: unannotated driver $name loads $loads"
+  incr listed
+  if {$loads} {
+    incr loaded
+  }
+}
+if {![info exists found]} {
+  error "flat timing: no count of unannotated drivers in the annotation report"
+}
+puts "UNANNOTATED found $found listed $listed loaded $loaded"
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
   set parasitics "[file tail $top_spef] and [file tail $tile_spef] at every tile, propagated clocks"

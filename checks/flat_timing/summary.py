@@ -5,6 +5,8 @@ import sys
 
 SESSIONS = [("func", "SS", "setup"), ("func", "FF", "hold"), ("shift", "SS", "setup"), ("shift", "FF", "hold")]
 UNANNOTATED = re.compile(r"^Found (\d+) (partially )?unannotated drivers")
+DRIVERS = re.compile(r"^UNANNOTATED found (\d+) listed (\d+) loaded (\d+)$")
+LOADED = re.compile(r"^flat timing: unannotated driver (\S+) loads ([1-9]\d*)$")
 RESULT = re.compile(r"^RESULT (\S+) (\S+) (\S+) wns (\S+) tns (\S+) violators (\d+) into_tile (\S+) out_of_tile (\S+)$")
 
 
@@ -14,6 +16,8 @@ def main():
     notes = set()
     errors = {}
     mismatch = set()
+    drivers = {}
+    loaded = []
     for log in logs:
         try:
             with open(log) as handle:
@@ -21,7 +25,11 @@ def main():
                     if line.startswith("Error") and log not in errors:
                         errors[log] = line.strip()
                     match = RESULT.match(line.strip())
-                    if match:
+                    if DRIVERS.match(line.strip()):
+                        drivers[log] = tuple(int(value) for value in DRIVERS.match(line.strip()).groups())
+                    elif LOADED.match(line.strip()):
+                        loaded.append((log, *LOADED.match(line.strip()).groups()))
+                    elif match:
                         found[match.groups()[:3]] = match.groups()[3:]
                     elif UNANNOTATED.match(line):
                         count, partly = UNANNOTATED.match(line).groups()
@@ -56,6 +64,22 @@ def main():
     for log in sorted(mismatch):
         print(f"flat timing: {log}: the parasitics do not cover every net as linked")
         failed.append(f"parasitics of {log}")
+    # Every driver without parasitics is listed with its loads, and one
+    # that drives a load fails, as in the power check.
+    for log in logs:
+        if log not in drivers:
+            print(f"flat timing: {log}: no list of drivers without parasitics")
+            failed.append(f"annotation report of {log}")
+            continue
+        found_count, listed, with_loads = drivers[log]
+        print(f"flat timing: {log}: {found_count} drivers without parasitics, {with_loads} of them with loads")
+        if listed != found_count:
+            print(f"flat timing: {log}: {found_count} drivers without parasitics counted, {listed} listed")
+            failed.append(f"annotation list of {log}")
+        elif with_loads:
+            failed.append(f"{with_loads} loaded drivers without parasitics in {log}")
+    for log, pin, count in loaded[:20]:
+        print(f"flat timing: {log}: {pin} drives {count} loads without parasitics")
     if failed:
         print(f"FAIL flat timing: {', '.join(failed)}")
         sys.exit(1)
