@@ -21,6 +21,9 @@ endif
 
 .PHONY: check-skew check-skew-arrivals check-skew-bad
 
+# The routed top's table is one of the own checks.
+checks: check-skew
+
 # The build files are no prerequisites here, so that the check never starts
 # the flow. Each corner's session reads its own views, and the two run side
 # by side. CORNER in SKEW_SPEF stands for the corner's name.

@@ -179,6 +179,44 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
+# Tile clock drivers
+# Each tile's clock pin gets a buffer of its own, just outside the tile in
+# the spine. Driven straight from the tiles' branch tree, whose leaves span
+# two columns, the pins read 85 to 143 ps of clock slew at TT (limit 60 ps)
+# on the first routed top-19.
+set die_centre_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set dbu [$block getDbUnitsPerMicron]
+set tile_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cse_tile"} {
+    continue
+  }
+  set iterm [$inst findITerm core_clk]
+  set pin_x [[$iterm getBBox] xCenter]
+  set pin_y [[$iterm getBBox] yCenter]
+  set offset [expr {$pin_y > $die_centre_y ? -3 * $dbu : 3 * $dbu}]
+  insert_buffer -buffer_cell $top_clock_root_buffer -load_pins [get_pins [$inst getName]/core_clk] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y + $offset) / $dbu}]] \
+    -buffer_name clkbuf_tile -net_name clknet_tile
+  [$iterm getNet] setSigType CLOCK
+  puts "tile clocks: [$inst getName] driven by [[[[$iterm getNet] getFirstOutput] getInst] getName]"
+  dict lappend tile_columns [expr {$pin_x / (10 * $dbu)}] [[[$iterm getNet] getFirstOutput] getInst]
+}
+
+# The two tiles of a column, north and south of the spine, share one more
+# buffer on the spine's centre line: the branch tree's leaves span two
+# columns, and four tile buffers on one leaf read 68 to 87 ps of slew at SS.
+dict for {column buffers} $tile_columns {
+  set first [[lindex $buffers 0] findITerm A]
+  set x [[$first getBBox] xCenter]
+  insert_buffer -buffer_cell $top_clock_root_buffer -net [get_nets [[$first getNet] getName]] \
+    -load_pins [lmap buffer $buffers {get_pins [$buffer getName]/A}] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($die_centre_y) / $dbu}]] \
+    -buffer_name clkbuf_column -net_name clknet_column
+  [$first getNet] setSigType CLOCK
+}
+estimate_parasitics -placement
+
 # Groups and the tiles' insertion delay
 # Every gate's group and every leaf of free registers is brought to a
 # common arrival at SS. The registers' branch then gets one chain of delay
