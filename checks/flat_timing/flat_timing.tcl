@@ -83,10 +83,23 @@ foreach line [split $annotation \n] {
   if {![llength $driver]} {
     error "flat timing: unannotated driver $name not found in the netlist"
   }
+  set nets [get_nets -quiet -of_objects $driver]
+  if {![llength $nets]} {
+    set nets [get_nets -quiet $name]
+  }
+  if {![llength $nets]} {
+    error "flat timing: no net on the unannotated driver $name"
+  }
   set loads 0
-  foreach net [get_nets -quiet -of_objects $driver] {
-    incr loads [llength [get_pins -quiet -leaf -of_objects $net -filter "direction == input"]]
-    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  foreach net $nets {
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[$pin is_load] && ([$pin is_leaf] || [$pin is_top_level_port])} {
+        incr loads
+      }
+    }
+    $pins finish
   }
   puts "flat timing: unannotated driver $name loads $loads"
   incr listed
