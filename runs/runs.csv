@@ -72,3 +72,15 @@ top-18,top,eco,6.25,0,5.60,,0,,"ECO round 1 on the extraction: 92 cells, 183 net
 top-18,top,signoff,6.25,0,5.61,,0,83931,"signoff run --record on 74fef45: SIGNOFF OPEN, 28 pass, only levels open; port skew 21.3 ps, TT clock slew 48.6 ps, data slew 275.4 ps, IR 0.968% VDD and 0.784% VSS, DRC 0, mutants 27 of 30"
 top-18,top,checks,,,,,,,"own checks: scan 17 chains, gating 97.8%, SLVT 1.0%, broadcast 7 cycles, flat timing func setup +4.8 ps and hold +2.6 ps, power full 91.44 mW, idle 6.5%, partial 20.2%, leakage SS 4.309 mW; hand-off arcs within 0.7 ps: all pass"
 top-18,top,release,6.25,0,5.61,,0,83931,"signoff run --release on 74fef45: SIGNOFF FAIL, 29 groups pass (record among them), levels fails because the tile is not signed off"
+tile-19,tile,signoff,11.15,0,2.84,,0,7490.2,"rebuilt from an empty build/ on the scripts of release 1.1, every reported figure equal to tile-18's; signoff run: SIGNOFF OPEN, 27 pass, mutants 25 of 30"
+top-19,top,tree,-22.79,-147.80,-0.95,,,,"release 1.1's tree stage rebuilt from an empty build/: equal to top-18; core_clk groups 590 to 755 ps at SS, 96 pairs of groups change skew by more than 30 ps from SS to FF"
+top-19,top,grt,-16.87,-86.85,7.60,0,,,"release 1.1 flow: the global-route stage run twice from the same tree database with a checkpoint after each step, 8 threads: identical at every step, same DEF and guides"
+top-19,top,route,-12.07,,-6.51,,,,"release 1.1 flow routed and extracted without its ECO (4 threads): worst change of skew 69.8 ps, 87 pairs over 30 ps"
+top-19,top,tree,8.42,0,2.71,,,68121,"new tree: tiles on a branch of their own, groups balanced by pads, one chain for the tiles' insertion delay; worst change of skew 31.1 ps, one pair over 30 ps"
+top-19,top,grt,4.42,0,7.98,0,,,"setup met at global route (top-18: -16.42, -13.28)"
+top-19,top,route,15.68,0,-1.93,,0,,"extracted; the tile clock pins read 85 to 143 ps of clock slew at TT"
+top-19,top,eco,15.60,0,4.12,,0,,"ECO round 1 (523 cells, 1,041 nets) left hold at -3.83 ps and named the endpoints; round 2 (107 cells, 214 nets) ran to its end"
+top-20,top,tree,8.42,0,2.71,,,68144,"a buffer at each tile's clock pin and one for each tile column; mirroring in its own session: 17,156 cells"
+top-20,top,grt,5.42,0,7.98,0,,68165,"no overflow; 3,952 HB1, 769 HB2, 283 HB3, 227 HB4"
+top-20,top,route,16.64,0,-1.79,,0,,"extracted, 0 router violations; worst clock slew 62.5 ps at TT on five refiner registers, split by the ECO"
+top-20,top,eco,16.65,0,0.67,,0,,"ECO round 1: 203 cells, 401 nets; worst change of skew 22.6 ps, no pair over 30 ps"

@@ -165,7 +165,7 @@ margin fell by 8 ps with the top on LVT alone (see the open items).
 | `tb/` | the self-checking top-level testbench, the tile's own testbench, the clock-gate monitor (`tb/gating`), the four-state reset run (`tb/reset_x`), the tile's minimum-reset run (`tb/reset_min`) and simulation models of the kit cells that the RTL instantiates |
 | `constraints/` | SDC of each level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and our own Tcl stages: floorplan, power grid, scan, placement, clock tree, routing, fill, ECO, final database, hand-off views |
-| `checks/` | the own checks: scan shift, clock-gating share, SLVT share, broadcast latency, flat timing, power ratios, hand-off port arcs |
+| `checks/` | the own checks: scan shift, clock-gating share, SLVT share, broadcast latency, flat timing, clock skew by register group, power ratios, hand-off port arcs |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions of both levels |
 | `doc/` | specification, interface, integration notes, power record, design review |
 | `runs/` | the runs table, the sign-off figures (`runs/signoff.csv`) and a record of each run that decided something |
@@ -193,8 +193,11 @@ make bench-reset-min  # the tile with one-cycle resets and writes from the first
 make bench-reset-min-faults  # each bad reset input that the run must catch
 make gating-sim       # the tile testbench with a monitor on every clock gate
 make gating-faults    # each gate fault that the monitor must catch
-make checks           # scan shift, gating and SLVT shares, broadcast latency, flat timing
+make checks           # scan shift, gating and SLVT shares, broadcast latency, flat timing, clock skew by group
 make check-scan-bad   # the scan check shown failing on a tile with two scan outputs swapped
+make check-skew       # clock arrival by register group and the skew of every talking pair at SS and FF (SKEW_STAGE=tree|routed)
+make check-skew-bad   # the skew report shown failing on arrivals with one clock sink missing
+make check-flat-timing-bad  # flat timing shown failing with one loaded net's parasitics left out
 make check-power      # idle, partial and full-load power (POWER_STAGE=routed for sign-off's files)
 make handoff          # GDS, LEF, Liberty (SS, FF), netlists, SPEF and SDC in build/handoff/
 make check-handoff    # the Liberty's port arcs against the flat engine, within 5 ps
