@@ -83,19 +83,16 @@ foreach line [split $annotation \n] {
   if {![llength $driver]} {
     error "flat timing: unannotated driver $name not found in the netlist"
   }
-  set nets [get_nets -quiet -of_objects $driver]
-  if {![llength $nets]} {
-    set nets [get_nets -quiet $name]
-  }
-  if {![llength $nets]} {
-    error "flat timing: no net on the unannotated driver $name"
-  }
+  # A dummy load's output (clkload*/Y) has no net at all.
   set loads 0
-  foreach net $nets {
+  foreach net [get_nets -quiet -of_objects $driver] {
+    if {$net eq "NULL"} {
+      continue
+    }
     set pins [$net connected_pin_iterator]
     while {[$pins has_next]} {
       set pin [$pins next]
-      if {[$pin is_load] && ([$pin is_leaf] || [$pin is_top_level_port])} {
+      if {$pin ne "NULL" && [$pin is_load] && ([$pin is_leaf] || [$pin is_top_level_port])} {
         incr loads
       }
     }
