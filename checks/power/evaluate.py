@@ -76,7 +76,10 @@ def read_sta_log(text):
     drivers = [line.strip() for line in match.group(2).splitlines() if line.strip()]
     if len(drivers) != int(match.group(1)):
         raise Unread("STA: parasitic annotation report cut short")
-    missing = [name for name in drivers if not any(pattern.search(name) for pattern in UNLOADED_DRIVERS)]
+    loads = {name: int(count) for name, count in
+             re.findall(r"(?m)^power: unannotated driver (\S+) loads (\d+)\s*$", text)}
+    missing = [name for name in drivers
+               if not any(pattern.search(name) for pattern in UNLOADED_DRIVERS) and loads.get(name) != 0]
     if missing:
         raise Unread(f"STA: {len(missing)} drivers without parasitics, first {missing[0]}")
     match = re.search(r"Found (\d+) partially unannotated drivers", text)

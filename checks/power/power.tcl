@@ -24,7 +24,44 @@ read_spef $::env(POWER_TOP_SPEF)
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] $::env(POWER_TILE_SPEF)
 }
-report_parasitic_annotation -report_unannotated
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts -nonewline $annotation
+
+# Loads of each driver without parasitics: one without a load draws no
+# wire power, one with a load fails the evaluation.
+set listing 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set listing 1
+    continue
+  }
+  if {!$listing || [string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Found } $line]} {
+    break
+  }
+  set name [string trim $line]
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  set loads 0
+  foreach net [get_nets -quiet -of_objects $driver] {
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {$pin ne "NULL" && [$pin is_load] && ([$pin is_leaf] || [$pin is_top_level_port])} {
+        incr loads
+      }
+    }
+    $pins finish
+  }
+  puts "power: unannotated driver $name loads $loads"
+}
 
 # Activity
 read_saif -scope $::env(POWER_SAIF_SCOPE) $::env(POWER_SAIF)
