@@ -84,3 +84,6 @@ top-20,top,tree,8.42,0,2.71,,,68144,"a buffer at each tile's clock pin and one f
 top-20,top,grt,5.42,0,7.98,0,,68165,"no overflow; 3,952 HB1, 769 HB2, 283 HB3, 227 HB4"
 top-20,top,route,16.64,0,-1.79,,0,,"extracted, 0 router violations; worst clock slew 62.5 ps at TT on five refiner registers, split by the ECO"
 top-20,top,eco,16.65,0,0.67,,0,,"ECO round 1: 203 cells, 401 nets; worst change of skew 22.6 ps, no pair over 30 ps"
+top-20,top,signoff,16.65,0,0.67,,0,83931,"signoff run --record on 4d3e5e3 (recorded in ca0dfad): SIGNOFF OPEN, 28 pass, only levels open; port skew 17.8 ps, TT clock slew 52.6 ps, data slew 300.2 ps, IR 0.603% VDD and 0.699% VSS, DRC 0, mutants 27 of 30, cell area 5,722.7 um2, wire 266,743 um"
+tile-19,tile,release,11.15,0,2.84,,0,7490.2,"signoff run --release on ca0dfad: SIGNOFF FAIL, 27 groups pass, mutants 25 of 30 (bar 26)"
+top-20,top,release,16.65,0,0.67,,0,83931,"signoff run --release on ca0dfad: SIGNOFF FAIL, 29 groups pass (record among them), levels fails because the tile is not signed off"

@@ -215,12 +215,69 @@ top-20 routed                   5,433        0                   4
 The four left on the ``capture_beat`` stems lie on paths with at least 20 ps
 of setup slack.
 
-Results
--------
+Sign-off and own checks
+-----------------------
 
-RESULTS
+``signoff run signoff/cse_top.toml -j 8 --record`` on the tree of commit
+4d3e5e3 (recorded in ca0dfad) ended SIGNOFF OPEN: 28 checks pass, only
+``levels`` is open (the tile is OPEN). The tile's run on the same tree
+(tile-19) ended SIGNOFF OPEN with every figure equal to tile-18's.
+
+==================================  =========================  =========================
+figure                              top-18 (release 1.1)       top-20 (release 1.2)
+==================================  =========================  =========================
+setup, func SS                      +6.25 ps                   +16.65 ps
+hold, func FF                       +5.61 ps                   +0.67 ps
+port skew, core, SS                 21.3 ps                    17.8 ps
+clock slew, TT                      48.6 ps                    52.6 ps
+data slew, SS                       275.4 ps                   300.2 ps
+IR drop VDD, VSS                    0.968%, 0.784%             0.603%, 0.699%
+top cell area                       5,849.8 um2                5,722.7 um2
+top wire length                     269,261 um                 266,743 um
+core_clk mean insertion, SS         616 ps                     585 ps
+top SLVT cells (routed)             557 of 40,350 (1.4%)       373 of 39,777 (0.9%)
+flat timing, func setup SS          +4.8 ps                    +11.2 ps
+flat timing, hold FF (both modes)   +2.6 ps                    -4.4 ps (15 endpoints)
+==================================  =========================  =========================
+
+Top setup at SS is +16.65 ps, past the +14.5 ps of top-16 that release 1.2
+aimed at, and flat setup +11.2 ps. Hold is met by only +0.67 ps at the top:
+the ECO's one round stopped short of its own 6 ps hold margin, and another
+round follows only a miss below zero. Flat timing then reads -4.4 ps of hold
+at FF on 15 endpoints, all from a tile's candidate FIFO into ``u_cand_arb``'s
+entry registers (the same endpoints that top-19's first ECO round left
+below zero)::
+
+    -4.4  u_tile5/u_fifo.cand_data[8]$_SDFFE_PN0P_/QN -> u_cand_arb/g_tile[5].g_entry[0].stored[8]$_DFF_P_/D
+    -2.0  u_tile5/u_fifo.cand_data[26]$_SDFFE_PN0P_/QN -> u_cand_arb/g_tile[5].g_entry[0].stored[26]$_DFF_P_/D
+    -1.5  u_tile5/u_fifo.cand_data[8]$_SDFFE_PN0P_/QN -> u_cand_arb/g_tile[5].g_entry[3].stored[8]$_DFF_P_/D
+
+The tile's FF view hides about 5 ps of the flat hold there, which is what the
+ECO's margin is for. The next step is an ECO that runs another round while
+hold is below its margin, not only below zero; it is listed in
+``signoff/pending`` as ``flat_timing``.
+
+The own checks ran on the same layouts (``make checks``, ``make
+check-power POWER_STAGE=routed``, ``make handoff check-handoff``). The
+flat-timing check's new list of drivers without parasitics first stopped on
+the tiles' dummy clock loads, whose outputs have no net (``invalid command
+name "NULL"``); the check was fixed for that in the commit after ca0dfad,
+and its figures above come from the fixed script.
 
 What was not done
 -----------------
 
-NOTDONE
+* A second ``make signoff`` from a clean checkout of the release tree, to
+  compare every figure of the README with it, was not run. This session's
+  build started empty, and the tile and the top through placement matched
+  tile-18 and top-18 at every figure that their logs and reports give; the
+  top after placement was built once, as top-20 (after the top-19 run with
+  the tile-pin fault).
+* The link FIFO's core-side registers were not moved towards the parser
+  (reason above).
+* The ECO's size rose (92 to 203 cells) and hold ended at +0.67 ps.
+* The group balancing left 27 ``BUFx4`` pads without a load (a group padded
+  in one round and moved up the tree in the next leaves its pad on the old
+  net). The power check found them: it accepted a driver without
+  parasitics only by its name, and now accepts one without a load and fails
+  one with a load. The pads were not removed.

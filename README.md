@@ -14,47 +14,51 @@ and everything visible at the ports in [doc/interface.rst](doc/interface.rst).
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS from
-`make`. The last whole sign-off runs are tile-18 and top-18, both on the
-tree of commit 74fef45, which is also the tree of release 1.1.
+`make`. The last whole sign-off runs are tile-19 and top-20, on the tree of
+commit ca0dfad, which is also the tree of release 1.2. This session's
+`build/` started empty, so the tile (equal to tile-18 in every figure) and
+the top through placement were rebuilt from the committed scripts.
 
-* `cse_tile`: SIGNOFF OPEN (run tile-18). Every check passes except the
+* `cse_tile`: SIGNOFF OPEN (run tile-19). Every check passes except the
   mutant bar, 25 of 30 caught against 26.
-* `cse_top`: SIGNOFF OPEN (run top-18). 28 checks pass, among them setup
-  (+6.25 ps at SS), hold (+5.61 ps at FF), clock slew and port skew, the
+* `cse_top`: SIGNOFF OPEN (run top-20). 28 checks pass, among them setup
+  (+16.65 ps at SS), hold (+0.67 ps at FF), clock slew and port skew, the
   comparison with the RTL (`rtl`) and with synthesis (`equiv`), crossings,
   DRC, LVS, IR drop, routing, the testbench on RTL and netlists, coverage
   and the mutants (27 of 30). Only `levels` is open, because the tile is.
-* Own checks on tile-18 and top-18: scan shift through all 17 chains, clock
-  gating, SLVT share, broadcast latency, the hand-off port arcs, flat timing
-  across the hierarchy (functional setup at SS +4.8 ps, hold at FF +2.6 ps)
-  and the power ratios pass.
-* Since release 1.0 the tile's scan chains are walked clock leaf by clock
-  leaf and every hold cell is sized to its miss (hold cells 2,080 to 627,
-  cell area -3.5%, `runs/tile-18.rst`), and the top is synthesized on LVT
-  alone, with SLVT from repair only (1.4% of its cells, was 10.1%;
-  `runs/top-18.rst`).
+* Own checks on tile-19 and top-20: scan shift through all 17 chains, clock
+  gating, SLVT share, broadcast latency, the clock skew by register group,
+  the hand-off port arcs and the power ratios pass. Flat timing across the
+  hierarchy fails on hold at FF by 4.4 ps (open items below); its setup at
+  SS is +11.2 ps.
+* Since release 1.1 the top's clock tree is balanced by register group: the
+  tiles hang on a branch of their own, each gate's group and each leaf of
+  free registers is brought to one arrival, and one delay chain stands for
+  the tiles' insertion delay (`runs/top-19.rst`). Setup is met at global
+  route, and no pair of talking register groups changes its skew by more
+  than 30 ps between SS and FF.
 
 ### Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup at SS, 0.63 V, 100 C | slack >= 0 at 0.943 ns | tile +11.15 ps, top +6.25 ps | tile-18, top-18, 74fef45 |
-| core clock hold at FF | slack >= 0 | tile +2.84 ps, top +5.61 ps | tile-18, top-18, 74fef45 |
-| fabric clock and scan shift (500 MHz, 200 MHz) | slack >= 0 | every setup and hold check met | top-18, 74fef45 |
-| port skew at the core port registers, SS | 47.2 ps | 21.3 ps (top), 15.3 ps (tile) | top-18, tile-18, 74fef45 |
-| clock slew at TT | 60 ps | tile 36.9 ps, top 48.6 ps | tile-18, top-18, 74fef45 |
-| data slew at SS | 320 ps | top 275.4 ps | top-18, 74fef45 |
-| static IR drop per rail (tile 0.5%, top 1.5%) | 2% | VDD 0.127% + 0.968%, VSS 0.119% + 0.784% | tile-18, top-18, 74fef45 |
-| SLVT share | 28% | 1.0% of the engine's cells | `make checks` on top-18, 74fef45 |
-| clock gating | 90% of flops | 97.8% of the engine's flops | `make checks` on top-18, 74fef45 |
-| broadcast latency | 7 cycles in every tile | 7 in all 8 tiles | `make checks` on top-18, 74fef45 |
-| idle power | 15% of full load | 6.5% (5.98 of 91.44 mW) | `make check-power` on top-18, 74fef45 |
-| partial-load power | 30% of full load | 20.2% (18.51 mW) | `make check-power` on top-18, 74fef45 |
-| throughput at 7.68 Msps | 138 cycles a position | 116 cycles (engine and tile benches) | top-18, tile-18 |
-| plain channels between tiles | 10 um | 5.01 um | top-16 (same floorplan at top-18) |
-| tile starting utilization | 62% | 62% at the floorplan | tile-18 |
-| cells | 26,000 a tile, 16,000 in the top (estimates) | 31,078 and 32,987 after synthesis | tile-18, top-18 |
-| combiner and AFC results against the model | bit for bit | 24 of 24 gate-level runs pass | top-18, 74fef45 |
+| core clock setup at SS, 0.63 V, 100 C | slack >= 0 at 0.943 ns | tile +11.15 ps, top +16.65 ps | tile-19, top-20, ca0dfad |
+| core clock hold at FF | slack >= 0 | tile +2.84 ps, top +0.67 ps | tile-19, top-20, ca0dfad |
+| fabric clock and scan shift (500 MHz, 200 MHz) | slack >= 0 | every setup and hold check met | top-20, ca0dfad |
+| port skew at the core port registers, SS | 47.2 ps | 17.8 ps (top), 15.3 ps (tile) | top-20, tile-19, ca0dfad |
+| clock slew at TT | 60 ps | tile 36.9 ps, top 52.6 ps | tile-19, top-20, ca0dfad |
+| data slew at SS | 320 ps | top 300.2 ps | top-20, ca0dfad |
+| static IR drop per rail (tile 0.5%, top 1.5%) | 2% | VDD 0.127% + 0.603%, VSS 0.119% + 0.699% | tile-19, top-20, ca0dfad |
+| SLVT share | 28% | 1.0% of the engine's cells | `make checks` on top-20, ca0dfad |
+| clock gating | 90% of flops | 97.8% of the engine's flops | `make checks` on top-20, ca0dfad |
+| broadcast latency | 7 cycles in every tile | 7 in all 8 tiles | `make checks` on top-20, ca0dfad |
+| idle power | 15% of full load | 6.8% (6.19 of 91.62 mW) | `make check-power` on top-20, ca0dfad |
+| partial-load power | 30% of full load | 20.4% (18.69 mW) | `make check-power` on top-20, ca0dfad |
+| throughput at 7.68 Msps | 138 cycles a position | 116 cycles (engine and tile benches) | top-20, tile-19 |
+| plain channels between tiles | 10 um | 5.01 um | top-16 (same floorplan at top-20) |
+| tile starting utilization | 62% | 62% at the floorplan | tile-19 |
+| cells | 26,000 a tile, 16,000 in the top (estimates) | 31,078 and 32,987 after synthesis | tile-19, top-20 |
+| combiner and AFC results against the model | bit for bit | 24 of 24 gate-level runs pass | top-20, ca0dfad |
 
 Power is standard-cell power at TT on routed parasitics; leakage at SS, TT
 and FF is in `doc/power.rst`. The SRAMs have only a typical timing view, so
@@ -78,24 +82,34 @@ left its register; the whole bench and the mutants ran again after it.
   of the five survivors changes what the tile's ports show under inputs
   that the interface allows. This is the one row in `signoff/pending`.
 * `levels`: the top is judged with its tile, so it stays open while the
-  tile's mutant bar is missed (top-18).
-* Top timing margin: with the top on LVT alone, setup at SS is +6.25 ps
-  (top-16: +14.46 ps). Global route ended at -16.4 ps on seven `u_link_rx`
-  read-pointer endpoints, whose launch from `u_history` arrives 123 ps
-  after their clock, and the ECO's first round closed them on the
-  extracted top. That clock skew is not fixed at its cause.
-* The refiner's `capture_beat` registers hang behind the register tree's
-  delay chain and see a skew that changes sign between SS and FF, so hold
-  cells land on setup-critical stems; a setup pass after hold repair now
-  recovers them (`runs/top-18.rst`).
-* Repeatability: the top's step after the clock tree (`optimize_mirroring`)
-  mirrored two cells more in the clean rebuild top-17 than in top-16 from
-  equal databases. The cause inside that step was not looked into, and
-  top-18 was not rebuilt from a clean checkout. A second ECO round stopped
-  with RSZ-0074 in top-17 and is untested (`runs/top-17.rst`).
+  tile's mutant bar is missed (top-20).
+* Top hold margin: hold at FF is met by +0.67 ps. The ECO's hold repair,
+  held to the setup margin, stopped short of its 6 ps margin (203 cells, more
+  than top-18's 92), so the ECO grew rather than fell (`runs/top-19.rst`).
+* Flat timing across the hierarchy (`make check-flat-timing`, top-20 with
+  tile-19): setup at SS is +11.2 ps, but hold at FF misses by 4.4 ps on 15
+  endpoints in both modes, all from a tile's candidate FIFO into
+  `u_cand_arb`'s entry registers. The top's own sign-off, with the tile's FF
+  view, reads +0.67 ps there; the view hides about 5 ps that the ECO's 6 ps
+  hold margin is meant to cover, but the ECO stopped after one round at
+  +0.67 ps, since it starts another only on a miss below zero. This is the
+  `flat_timing` row in `signoff/pending`.
+* One pair of register groups, the S3 gate of tile 1 against tile 1, changes
+  its skew by 22.6 ps between SS and FF on the routed top (31.1 ps at the
+  tree stage): the tiles' own tree shrinks from SS to FF a little more than
+  the top's path to its S3 registers.
+* The group balancing leaves 27 of its `BUFx4` pads without a load: when
+  a group padded in one round moves up the tree in the next, its pad stays
+  behind on the old net (27 in top-20, found by the power check). They are
+  clocked and draw a little clock power; removing them after the balancing
+  is the fix, not yet made.
+* Repeatability: the global-route stage repeats exactly from the same tree
+  database, and the mirroring step now runs in a session of its own and
+  repeats (`runs/top-19.rst`). A second complete `make signoff` from a clean
+  checkout of the release tree was not run, so the README's top figures
+  rest on one run of the flow after placement (top-20).
 * The top has twice its planned cells (the candidate buffers and the
-  refiner are the bulk), and its clock tree adds about 160 delay buffers
-  to meet the tiles' 356 ps insertion delay.
+  refiner are the bulk).
 
 ### Release 1.0
 
@@ -154,6 +168,47 @@ with top-16, which fixed the `scan_out` arc after release 1.0) with release
 The leakage of the earlier layouts was measured on their netlists with
 the same check (`make check-power`, full load of top-16). The top's setup
 margin fell by 8 ps with the top on LVT alone (see the open items).
+
+### Release 1.2
+
+Release 1.2 hands over the same views from the layouts of tile-19 (equal to
+tile-18) and top-20, whose clock tree is built by register group. It
+changes no function: the RTL is the frozen RTL of release 1.0.
+
+| item | value |
+|---|---|
+| commit | ca0dfad (the tree of both release runs and of every figure above; the documents were completed in the commits after it) |
+| `signoff run signoff/cse_tile.toml --release` | SIGNOFF FAIL: 27 groups pass, `mutants` fails at 25 of 30 against 26 |
+| `signoff run signoff/cse_top.toml --release` | SIGNOFF FAIL: 29 groups pass (`record` among them), `levels` fails because the tile is not signed off |
+| hand-off views | `make handoff` on the top-20 and tile-19 databases, `build/handoff/MANIFEST`; `make check-handoff` passed at SS and FF, every arc within 0.6 ps |
+
+Release 1.2 is **not signed off**, for the same reason as 1.0 and 1.1: the
+tile's mutant bar, and `levels` with it. For integration the outline, the
+pins and the LEF abstract are unchanged. The core clock's mean insertion
+delay to the top's flops is 585 ps at SS (616 ps at release 1.1), 436 ps at
+TT and 350 ps at FF, and the port arcs are in `doc/integration.rst`.
+
+| figure | release 1.1 (tile-18, top-18) | release 1.2 (tile-19, top-20) |
+|---|---|---|
+| top setup at SS, after the tree stage's repair | -22.79 ps | +8.42 ps |
+| top setup and hold at global route | -16.42, -13.28 ps | +5.42, +7.98 ps |
+| top setup at SS, signed off | +6.25 ps | +16.65 ps |
+| top hold at FF, signed off | +5.61 ps | +0.67 ps |
+| ECO on the routed top | 92 cells, 183 nets | 203 cells, 401 nets |
+| flat timing, setup at SS and hold at FF | +4.8, +2.6 ps | +11.2, -4.4 ps |
+| core_clk register groups at SS (tree stage) | 590 to 755 ps | 580 to 626 ps |
+| worst change of a talking pair's skew, SS to FF (routed) | 69.8 ps (rebuilt flow of 1.1) | 22.6 ps |
+| delay cells in the clock tree | 170 BUFx12 | 248 BUFx4 pads and a chain of 6 |
+| port skew, clock slew at TT, data slew at SS (top) | 21.3, 48.6, 275.4 ps | 17.8, 52.6, 300.2 ps |
+| IR drop at the top, VDD and VSS | 0.968%, 0.784% | 0.603%, 0.699% |
+| top cell area, wire length | 5,849.8 um2, 269,261 um | 5,722.7 um2, 266,743 um |
+| top SLVT share (routed) | 1.4% | 0.9% (373 of 39,777) |
+| engine power full, partial, idle (TT) | 91.44, 18.51, 5.98 mW | 91.62, 18.69, 6.19 mW |
+| engine leakage at SS, TT, FF | 4.309, 0.454, 0.250 mW | 4.296, 0.452, 0.249 mW |
+
+Idle power rose by 0.2 mW (ratio 6.5% to 6.8%), most of it in the top's
+clock network, which now carries the balancing pads (4.11 to 4.32 mW of
+clock power at idle).
 
 ## Layout of the repository
 
