@@ -26,7 +26,7 @@ there, since it stops at a gate and saw only the chains above free registers.
 The register groups of ``core_clk`` and the pairs of groups with paths
 between them, from ``make check-skew`` (tree stage with placement
 parasitics, routed stage with the extracted SPEF). "Release 1.1" is this
-session's rebuild of its flow (the tree equal to top-18's, routed here
+rebuild of its flow for top-19 (the tree equal to top-18's, routed here
 without its ECO), "top-20" the committed flow:
 
 =====================================  =================  =================  ==================  =================
@@ -104,8 +104,8 @@ Top-17 found the first difference between two rebuilds in
 ``optimize_mirroring`` after the tree (17,646 cells against 17,644), and a
 rebuild of 74fef45 parted from top-18 at global route with the tree stage's
 slack equal. Two runs of the global-route stage (``global_route.tcl`` with a
-checkpoint after each step, 8 threads) from the same tree database of this
-session gave the same cells, connections and slack after every one of its
+checkpoint after each step, 8 threads) from the same tree database of
+top-19 gave the same cells, connections and slack after every one of its
 15 steps, and the same DEF and guides at the end (-16.87 ps setup, +7.60 ps
 hold). The stage itself repeats, so the difference comes in with its input.
 
@@ -123,7 +123,7 @@ slack (+8.42 ps before and after it).
 
 Top-18's own tree database is not on this machine, so whether it came from
 the committed scripts could not be checked; its tree-stage slack
-(-22.79 ps, -0.95 ps) is equalled by this session's rebuild.
+(-22.79 ps, -0.95 ps) is equalled by the rebuild of top-19.
 
 Tile clock pins
 ---------------
@@ -158,8 +158,8 @@ ECO size                        92 cells, 183 nets   630 cells, 1,255     203 ce
 hold cells (routed)             6,239 [2]_           --                   5,433
 ==============================  ===================  ===================  ===================
 
-.. [1] This session's two checkpointed runs of the stage from the rebuilt
-   tree; top-18 read -16.42 and -13.28 ps, the rebuild named in the issue of
+.. [1] Two checkpointed runs of the stage from the rebuilt tree of top-19;
+   top-18 read -16.42 and -13.28 ps, and a clean rebuild of 74fef45 before
    release 1.2 -20.95 and -12.37 ps.
 .. [2] The checkpointed global route of [1] routed and extracted here
    (``detail_route.tcl``, ``extract.tcl``, 4 threads), without its ECO.
@@ -268,7 +268,7 @@ What was not done
 -----------------
 
 * A second ``make signoff`` from a clean checkout of the release tree, to
-  compare every figure of the README with it, was not run. This session's
+  compare every figure of the README with it, was not run. Top-19's
   build started empty, and the tile and the top through placement matched
   tile-18 and top-18 at every figure that their logs and reports give; the
   top after placement was built once, as top-20 (after the top-19 run with

@@ -15,8 +15,8 @@ and everything visible at the ports in [doc/interface.rst](doc/interface.rst).
 
 The design is **not signed off**. Both levels are routed to GDS from
 `make`. The last whole sign-off runs are tile-19 and top-20, on the tree of
-commit ca0dfad, which is also the tree of release 1.2. This session's
-`build/` started empty, so the tile (equal to tile-18 in every figure) and
+commit ca0dfad, which is also the tree of release 1.2. Their `build/`
+started empty, so the tile (equal to tile-18 in every figure) and
 the top through placement were rebuilt from the committed scripts.
 
 * `cse_tile`: SIGNOFF OPEN (run tile-19). Every check passes except the
@@ -60,6 +60,9 @@ the top through placement were rebuilt from the committed scripts.
 | cells | 26,000 a tile, 16,000 in the top (estimates) | 31,078 and 32,987 after synthesis | tile-19, top-20 |
 | combiner and AFC results against the model | bit for bit | 24 of 24 gate-level runs pass | top-20, ca0dfad |
 
+The layouts and sign-off runs are of commit ca0dfad. Two own checks were
+fixed after it on those layouts, flat timing (ef651d2) and power (f7c8cd0),
+and their figures come from the fixed scripts (`runs/top-19.rst`).
 Power is standard-cell power at TT on routed parasitics; leakage at SS, TT
 and FF is in `doc/power.rst`. The SRAMs have only a typical timing view, so
 every figure through an SRAM is an estimate.
