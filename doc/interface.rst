@@ -5,7 +5,9 @@ This document gives everything that is visible at the ports of ``cse_top``
 and ``cse_tile``: signals, packet formats, configuration registers, result
 words, and the outcome wherever two requests meet on one resource. The
 testbench is written from it and from the arithmetic in the specification.
-``LANES`` is the number of lanes per tile (5 in this design, 4 to 6 accepted).
+``LANES`` is the number of lanes per tile, 5 in this design. Six lanes also
+keep up with the sample rate, and four fall short (see the specification,
+*Throughput*).
 
 Clocks and resets
 -----------------
@@ -27,25 +29,34 @@ synchronizer that carries each reset to the other side of every link FIFO
 (2 cycles). Both resets may be asserted in any order and overlap.
 
 A reset is "in effect" for a domain from at most 3 of its cycles after the pin
-falls until 3 of its cycles after the pin rises. While either domain's reset is
-in effect, ``smp_ready``, ``res_valid`` and ``afc_valid`` are low, with one
-exception: the abort word described under the result link. A word that the
-link accepted in the cycles between the pin falling and the reset taking effect
-is lost with the reset.
+falls until 3 of its cycles after the pin rises. ``smp_ready``, ``res_valid``
+and ``afc_valid`` are low while the fabric reset is in effect. A core reset
+reaches these ports through a second synchronizer. After the core pin falls
+they are low from at most 3 core cycles and then 3 fabric cycles later, until
+3 fabric cycles after the core reset ends. The one exception is the abort word
+described under *Result link*.
+
+A reset withdraws a result or AFC word that is on offer and has not moved. A
+word that the link accepted in the cycles between the pin falling and the
+reset taking effect may be parsed or lost.
 
 Core reset alone
    Clears all search state, the configuration (back to the reset values
    below), the configuration queue, the history, both combiner tables and the
-   refiner. All three link FIFOs are cleared. The fabric side of the sample link
-   resumes at a packet boundary (see below). A result packet that the fabric
-   side was sending is closed with the abort word.
+   refiner. The replica memory is kept. It has no reset value, so it must be
+   written after power-up. All three link FIFOs are cleared. The fabric side of
+   the sample link resumes at a packet boundary (see below). A result packet
+   that the fabric side was sending is closed with the abort word.
 
 Fabric reset alone
    Clears the three link FIFOs and the fabric-side senders and receiver. The
-   configuration is kept. In the core, the search restarts as at a search
-   enable (see *Restart*): blocks that were in flight finish and their
-   candidates are dropped, the combiner tables are cleared, the refiner is
-   cleared, and the history fill starts again with the next sample.
+   configuration, with the writes waiting in the configuration queue, is kept.
+   In the core, the search restarts as at a search enable (see *Restart*):
+   blocks that were in flight finish and their candidates are dropped, the
+   combiner tables are cleared, the refiner is cleared, and the history fill
+   starts again with the next sample. A report or AFC word whose sweep or
+   refinement began before the restart may still be sent after the reset,
+   ahead of the new search's first result.
 
 After either reset the parser discards every word up to and including the next
 word with ``smp_last``, so a packet cut by a reset is never decoded from its
@@ -58,21 +69,21 @@ All three links are valid/ready links on ``fab_clk``. A word moves in a cycle
 where valid and ready are both high. A sender must hold valid, data and last
 stable until the word moves.
 
-=================  =====  ===============================================
-port               dir    description
-=================  =====  ===============================================
-``smp_valid``      in     sample link word valid
-``smp_ready``      out    sample link ready
-``smp_data[31:0]`` in     sample link word
-``smp_last``       in     last word of a packet
-``res_valid``      out    result link word valid
-``res_ready``      in     result link ready
-``res_data[31:0]`` out    result link word
-``res_last``       out    last word of a packet
-``afc_valid``      out    AFC word valid
-``afc_ready``      in     AFC link ready
-``afc_data[31:0]`` out    AFC word (one word per packet, no last)
-=================  =====  ===============================================
+====================  =====  ===============================================
+port                  dir    description
+====================  =====  ===============================================
+``smp_valid``         in     sample link word valid
+``smp_ready``         out    sample link ready
+``smp_data[31:0]``    in     sample link word
+``smp_last``          in     last word of a packet
+``res_valid``         out    result link word valid
+``res_ready``         in     result link ready
+``res_data[31:0]``    out    result link word
+``res_last``          out    last word of a packet
+``afc_valid``         out    AFC word valid
+``afc_ready``         in     AFC link ready
+``afc_data[31:0]``    out    AFC word (one word per packet, no last)
+====================  =====  ===============================================
 
 Sample link packets
 ~~~~~~~~~~~~~~~~~~~
@@ -103,10 +114,12 @@ bits       field
 
 A CONFIG header carries the register address in ``[23:16]``. The data word
 that follows it is written to that register. A CONFIG packet of any other
-length writes nothing. Unknown addresses are ignored.
+length writes nothing. Unknown addresses are ignored. Header bits other than
+the type and the CONFIG address are ignored.
 
 A REPLICA packet's word k (k = 0 is the first word after the header) holds tap
-k of the three roots. Words beyond 256 are ignored.
+k of the three roots. Words beyond 256 are ignored. A shorter packet leaves
+the other taps unchanged.
 
 =========  ==================================
 bits       field
@@ -125,28 +138,29 @@ Configuration registers
 
 Each register takes the low bits of the data word that its width needs.
 
-=======  ==================  =====  ======  ================================  =============================================
-address  name                width  kind    reset value                       meaning
-=======  ==================  =====  ======  ================================  =============================================
-0x00     ``SEARCH_EN``       1      tagged  0                                 search enable
-0x01     ``TILE_MASK``       8      tagged  0xFF                              bit t enables tile (hypothesis) t
-0x02     ``ROOT_MASK``       3      tagged  0x7                               bit r enables PSS root r
-0x03     ``THRESHOLD``       16     tagged  0x0100                            threshold factor f (unsigned)
-0x04     ``PERIOD_BLOCKS``   16     static  153600 / ``LANES`` (30720)        combiner period in blocks, at least 2
-0x05     ``BIN_SHIFT``       4      static  10                                bin = position >> ``BIN_SHIFT``
-0x06     ``INTERVAL``        16     static  1096                              refinement interval D in samples
-0x07     ``INTERVAL_RECIP``  26     static  3918766                           round(2^32 / D)
-0x08     ``INTERVAL_PHASE``  24     static  0                                 carrier phase between the two sync blocks, in 2^-24 turns
-0x09     ``WINDOW``          4      static  4                                 capture window W, values above 8 read as 8
-0x10+t   ``PHASE_INC[t]``    24     tagged  round((-35000 + 10000 t) 2^24 / 7.68e6)  signed phase increment of tile t per sample
-=======  ==================  =====  ======  ================================  =============================================
+=======  ==================  =====  ======  ========================================  =============================================
+address  name                width  kind    reset value                               meaning
+=======  ==================  =====  ======  ========================================  =============================================
+0x00     ``SEARCH_EN``       1      tagged  0                                         search enable
+0x01     ``TILE_MASK``       8      tagged  0xFF                                      bit t enables tile (hypothesis) t
+0x02     ``ROOT_MASK``       3      tagged  0x7                                       bit r enables PSS root r
+0x03     ``THRESHOLD``       16     tagged  0x0100                                    threshold factor f (unsigned)
+0x04     ``PERIOD_BLOCKS``   16     static  153600 / ``LANES`` (30720)                combiner period in blocks, at least 2
+0x05     ``BIN_SHIFT``       4      static  10                                        bin = position >> ``BIN_SHIFT``
+0x06     ``INTERVAL``        16     static  1096                                      refinement interval D in samples
+0x07     ``INTERVAL_RECIP``  26     static  3918766                                   round(2^32 / D)
+0x08     ``INTERVAL_PHASE``  24     static  0                                         carrier phase between the two sync blocks, in 2^-24 turns
+0x09     ``WINDOW``          4      static  4                                         capture window W, values above 8 read as 8
+0x10+t   ``PHASE_INC[t]``    24     tagged  round((-35000 + 10000 t) 2^24 / 7.68e6)   signed phase increment of tile t per sample
+=======  ==================  =====  ======  ========================================  =============================================
 
 The reset values of ``PHASE_INC`` are -76459, -54613, -32768, -10923, 10923,
 32768, 54613 and 76459 (tiles 0 to 7). Each tile holds its own increment and
 takes its reset value from its ``tile_id`` strap.
 
 The search-static settings must satisfy: ``PERIOD_BLOCKS * LANES >> BIN_SHIFT``
-at most 256, ``2 W + LANES <= D``, ``D + 2 W < PERIOD_BLOCKS * LANES`` and
+at most 256, ``2 W + LANES <= D``, D at least 65 (so that round(2^32 / D) fits
+the 26 bits of ``INTERVAL_RECIP``), ``D + 2 W < PERIOD_BLOCKS * LANES`` and
 ``PERIOD_BLOCKS * LANES`` at most 2^18 (the width of a position).
 Outside these limits the results are defined by the model but meaningless.
 
@@ -159,7 +173,9 @@ parsed before it. Let a block's last sample be sample L, counted the same way
 that restarts with the search). A tagged write with tag n applies to every block with
 L >= n and to no block with L < n. A write of ``SEARCH_EN`` = 0 therefore lets
 the blocks whose samples have all arrived before it finish, and then stops
-the search.
+the search. Tagged writes apply one at a time in tag order, so ``SEARCH_EN`` = 0
+followed by ``SEARCH_EN`` = 1 restarts the search even when no block lies
+between them.
 
 A *static* write is staged and takes effect at the next restart.
 
@@ -217,9 +233,9 @@ word    bits       field
 0 to 2 are 0 but for the period count.
 
 A packet is only placed in the link FIFO whole. When the core domain is reset
-while the fabric side has sent part of a packet, the fabric side ends it at
-once with the **abort word** 0xF800_0000 and ``res_last``. The receiver
-discards such a packet.
+after one or two words of a packet have moved, the fabric side ends the packet
+at once with the **abort word** 0xF800_0000 and ``res_last``, and the receiver
+discards the packet. The abort word closes no other packet.
 
 AFC link
 ~~~~~~~~
@@ -245,7 +261,8 @@ port                   dir    description
 ``scan_en``            in     shift enable, also the test enable of every clock gate
 ``scan_mode``          in     test mode: the reset synchronizers pass the reset pins through
 ``scan_in[16:0]``      in     chains 0 to 7 north row, 8 to 15 south row, 16 fabric
-``scan_out[16:0]``     out    chain outputs (tied low in the RTL, stitched in the flow)
+``scan_out[16:0]``     out    chain outputs, stitched in the flow. Their value in
+                              functional mode is free.
 =====================  =====  =========================================================
 
 In functional use ``scan_en`` and ``scan_mode`` are 0.

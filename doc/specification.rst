@@ -18,7 +18,8 @@ external links on ``fab_clk`` at 500 MHz, on ASAP7.
 What is visible at the ports, including packets, registers and the outcome
 when requests meet, is given in ``doc/interface.rst``. This document explains
 how the engine works and why its sizes are what they are. ``LANES`` is the
-number of lanes per tile, 5 in this design and 4 to 6 accepted.
+number of lanes per tile, 5 in this design. Six lanes also keep up with the
+sample rate, and four fall short (see *Throughput*).
 
 =====================================  ====================================
 item                                   value
@@ -194,10 +195,10 @@ No port accepts a transfer while the logic behind it is in reset:
    * - port
      - while the logic behind it is in reset
    * - ``smp_ready``
-     - low while either domain's reset is in effect
+     - low while either domain's reset is in effect at the fabric side
    * - ``res_valid``, ``afc_valid``
-     - low while either domain's reset is in effect, except for the abort
-       word, which the fabric side sends from its own state
+     - low while either domain's reset is in effect at the fabric side, except
+       for the abort word, which the fabric side sends from its own state
    * - ``bc_ready`` (tile)
      - low, because its port registers reset to 0 on both sides, so the top
        starts no block
@@ -916,10 +917,12 @@ A lockup latch sits at every hand-off between tiles on a top chain. It is
 transparent while the clock is low, so the next tile captures the previous
 tile's last bit half a cycle late and the clock arrival difference between
 the two tiles cannot cause a hold race. The scan ports are in the RTL of both
-levels, with ``scan_out`` tied low there and stitched by the flow. At 200 MHz
-a load of the longest chain takes about 13 us. The built chains hold 590 or
-591 flops in a tile (tile-10), 2,780 to 2,785 on the top's core chains and 368
-on the fabric chain (top-15), and the integration notes list each.
+levels, and the flow stitches the chains to them. The tile ties ``scan_out``
+low in its RTL. The top's ``scan_out`` pins are the chain outputs, and their
+value in functional mode is free. At 200 MHz a load of the longest chain takes
+about 13 us. The built chains hold 590 or 591 flops in a tile (tile-10),
+2,780 to 2,785 on the top's core chains and 368 on the fabric chain (top-15),
+and the integration notes list each.
 
 Budgets
 -------
@@ -941,10 +944,11 @@ cycle writes the end-of-block beat and ends the walk, ``bc_ready`` passes the
 tile's register and the top's port register, where the scheduler commits the
 next block in the same cycle, field 0 reaches the tile five cycles after the
 commit (the sequencer, the read stage, S1, S2 and S3), and the first beat
-follows ten cycles after field 0. A block without candidates therefore
-repeats every 2(256 + ``LANES`` - 1) + 5 ``LANES`` + 30 cycles. In the table
-the walk's tail counts the cycles after the last beat up to the walk's last
-cycle, and the return and lead those between it and the next first beat.
+follows ten cycles after field 0. A block without candidates therefore repeats
+every 2(256 + ``LANES`` - 1) + 5 ``LANES`` + 30 cycles with all three roots
+enabled. In the table the walk's tail counts the cycles after the last beat up
+to the walk's last cycle, and the return and lead those between it and the
+next first beat.
 
 =====  ======  ==========  ===============  ===========  =============  =========  ==========
 lanes  block   walk tail   return and lead  total        per position   margin     lane duty
@@ -963,13 +967,17 @@ next block's pass 0 overwrites, so that needs a second hand-off bank.
 
 A candidate costs ten more cycles while the FIFO has room. Its compare stops
 the walk, which drops the reads behind it, goes back to the candidate's lane
-and root and sends the five beats before it goes on. The tile's workload run
-measures the figure (``bench_position_cycles``, at most 138) on 32 blocks
-started back to back, each field 0 six cycles after ``bc_ready`` rises, as the
-top starts them. The 31 periods between their field 0s hold five candidates
-and take 31 x 575 + 5 x 10 = 17,875 cycles, which is 115.3 cycles a position,
-and the bench rounds that up to **116**. The engine's workload run also gives
-116 (18,445 cycles for 160 positions of its backlog).
+and root and sends the five beats before it goes on. Masked roots shorten the
+walk, so with roots masked a block and a candidate take at most the cycles
+given here.
+
+The tile's workload run measures the figure (``bench_position_cycles``, at
+most 138) on 32 blocks started back to back, each field 0 six cycles after
+``bc_ready`` rises, as the top starts them. The 31 periods between their
+field 0s hold five candidates and take 31 x 575 + 5 x 10 = 17,875 cycles,
+which is 115.3 cycles a position, and the bench rounds that up to **116**.
+The engine's workload run also gives 116 (18,445 cycles for 160 positions of
+its backlog).
 
 Cells and flops
 ~~~~~~~~~~~~~~~
