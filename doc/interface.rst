@@ -177,7 +177,10 @@ the search. Tagged writes apply one at a time in tag order, so ``SEARCH_EN`` = 0
 followed by ``SEARCH_EN`` = 1 restarts the search even when no block lies
 between them.
 
-A *static* write is staged and takes effect at the next restart.
+A *static* write is staged and takes effect at the first restart whose
+enable comes after it in the stream. While a ``SEARCH_EN`` = 1 write waits in
+the configuration queue, the link holds a static write until that enable has
+applied.
 
 Restart
 ~~~~~~~
@@ -188,6 +191,8 @@ off, and after a fabric reset alone while the search is on. At a restart:
 * the staged static settings become active,
 * the sample index i is set to 0 at the first sample parsed after the restart
   point (a tagged write's tag, or the first sample after a fabric reset),
+  which never lies before the last fabric reset: an enable whose tag does
+  restarts at the first sample after that reset,
 * the input power estimate is cleared,
 * both combiner tables and the refiner are cleared, and the period count is 0.
 

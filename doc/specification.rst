@@ -57,7 +57,9 @@ cycle. A block needs 260 of the 512 samples, so the writer can run up to 252
 samples ahead of the block being broadcast. While the search is on, the
 writer never overwrites a sample from the p0 of the running block onwards (or
 of the next block when none runs), and it stalls the link instead. With the
-search off the writer overwrites freely and no block starts.
+search off the writer overwrites freely and no block starts. A restart can set
+the next p0 one sample past the writer, which then still holds the last parsed
+sample. That sample lies before p0, so the writer counts the gap as room.
 
 ``cse_history`` starts a block when all of the following hold:
 
@@ -117,7 +119,9 @@ stream count, that is its sample index plus the number of samples parsed
 before the restart point.
 
 *Static* registers (period, bin shift, interval, its reciprocal and phase,
-window) are staged and take effect at the next restart. A restart happens when
+window) are staged and take effect at the first restart whose enable comes
+after them in the stream. The parser holds a static write on the link while a
+search enable waits in the queue. A restart happens when
 a search enable applies while the search is off, and after a fabric reset
 alone while the search is on. It clears the sample index, the power estimate,
 both combiner tables, the period count and the refiner. The period position
@@ -149,7 +153,9 @@ reaches each tile through a two-stage register pipeline in the top. A link
 FIFO is cleared when either of its domains is in reset, so each reset also
 reaches the other side of every FIFO through a synchronizer of that side.
 Every clock-gate enable includes its domain's reset, so every flop sees the
-reset.
+reset. The link FIFOs' word storage is the exception. The other domain may
+still read an entry while the reset reaches its side, so the entries have no
+reset and the pointers alone say which entries hold words.
 
 ===========  ==================  ==================  ======================================
 mode         ``core_clk``        ``fab_clk``         scan pins

@@ -162,8 +162,10 @@ module cse_history
   assign protect = search_enable || sequence_active;
   assign run_distance = write_count - run_p0_absolute;
   assign next_distance = write_count - next_p0_absolute;
-  assign run_room = run_distance < HISTORY_SAMPLES;
-  assign next_room = next_distance < HISTORY_SAMPLES;
+  // A restart can set p0 one sample past the writer, which still holds the
+  // last parsed sample. A negative distance is room, since no block needs it.
+  assign run_room = run_distance < HISTORY_SAMPLES || run_distance[23];
+  assign next_room = next_distance < HISTORY_SAMPLES || next_distance[23];
   assign write_allowed = !protect || (sequence_active ? run_room : next_room);
   assign write_conflict = sequence_sample && sequence_index[0] == write_count[0];
   assign write_now = write_pending && write_allowed && !write_conflict;

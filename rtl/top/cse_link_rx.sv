@@ -1,7 +1,7 @@
 // Sample link receiver and input FIFO. The fabric side writes each accepted
 // word into an eight-entry register array, and the core side reads it out
-// through Gray pointers that cross in synchronizers. Both sides stay cleared
-// while either domain is in reset, and smp_ready stays low during that time.
+// through Gray pointers that cross in synchronizers. Both sides' pointers stay
+// cleared while either domain is in reset, and smp_ready stays low during that time.
 module cse_link_rx (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
@@ -81,7 +81,9 @@ module cse_link_rx (
     logic        entry_clock;
     logic [32:0] stored;
 
-    assign entry_enable = (push && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(index)) || !fab_rst_n;
+    // No reset term: the core side may still read an entry while the fabric
+    // reset reaches it, and only the pointers say which entries are valid.
+    assign entry_enable = push && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(index);
 
     cse_clock_gate u_entry_gate (
       .clk         (fab_clk),

@@ -124,8 +124,10 @@ module cse_link_tx (
     logic        afc_clock;
     logic [31:0] afc_stored;
 
-    assign report_enable = (report_push && report_write_pointer[0] == 1'(index)) || !rst_n;
-    assign afc_enable = (afc_push && afc_write_pointer[0] == 1'(index)) || !rst_n;
+    // No reset term: the fabric side may still send from an entry until the
+    // core reset reaches it, and only the pointers say which entries are valid.
+    assign report_enable = report_push && report_write_pointer[0] == 1'(index);
+    assign afc_enable = afc_push && afc_write_pointer[0] == 1'(index);
 
     cse_clock_gate u_report_gate (
       .clk         (core_clk),

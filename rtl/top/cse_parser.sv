@@ -2,7 +2,9 @@
 // history writer and replica words to the replica SRAM. Static settings are
 // staged and become active at a restart, while tagged settings wait in a queue
 // with the count of samples parsed before them and apply to the active set
-// when the next block to be committed ends at or after that count.
+// when the next block to be committed ends at or after that count. A static
+// write is held on the link while a search enable waits in the queue, so that
+// the restart takes exactly the statics parsed before its enable.
 module cse_parser
   import cse_pkg::*;
 (
@@ -114,7 +116,14 @@ module cse_parser
   logic                        head_waiting;
   logic                        apply;
   logic                        fab_rst_at_core_delayed_n;
+  logic                        fabric_release;
   logic                        fabric_restart;
+  logic [23:0]                 fabric_point;
+  logic signed [23:0]          enable_margin;
+  logic                        enable_push;
+  logic                        enable_pop;
+  logic [QUEUE_INDEX_BITS:0]   enables_waiting;
+  logic                        static_hold;
   logic                        restart_now;
   logic                        apply_enable;
   logic                        apply_clock;
@@ -137,7 +146,7 @@ module cse_parser
   // that the sample writer's flow control stays out of the decode paths.
   assign header_take = rx_valid && state == HEADER;
   assign replica_take = rx_valid && state == REPLICA;
-  assign config_word = rx_valid && state == CONFIG && !queue_full && rx_last;
+  assign config_word = rx_valid && state == CONFIG && !queue_full && !static_hold && rx_last;
   assign address_tagged = header_address[7:2] == 6'h00 || header_address[7:3] == 5'b00010;
   assign address_static = header_address >= ADDRESS_PERIOD_BLOCKS && header_address <= ADDRESS_WINDOW;
   assign address_code = {header_address[4], header_address[4] ? header_address[2] : 1'b0, header_address[1:0]};
@@ -149,7 +158,7 @@ module cse_parser
   always_comb begin
     case (state)
       SAMPLES: rx_ready = sample_ready;
-      CONFIG: rx_ready = !queue_full;
+      CONFIG: rx_ready = !queue_full && !static_hold;
       REPLICA_HOLD: rx_ready = 1'b0;
       default: rx_ready = 1'b1;
     endcase
@@ -287,8 +296,9 @@ module cse_parser
   // No entry applies during a block's field lead, so that a phase increment
   // written on the cfg_ bus reaches the tiles after that block's field 0.
   assign head_waiting = !queue_empty && (!search_enable || head_due);
-  assign fabric_restart = !fab_rst_at_core_delayed_n && fab_rst_at_core_n && search_enable;
-  assign apply = head_waiting && !restart && !fabric_restart && !broadcast_lead;
+  assign fabric_release = !fab_rst_at_core_delayed_n && fab_rst_at_core_n;
+  assign fabric_restart = fabric_release && search_enable;
+  assign apply = head_waiting && !restart && !fabric_release && !broadcast_lead;
   assign restart_now = fabric_restart || (apply && head_code == CODE_SEARCH_EN && head_data[0] && !search_enable);
 
   // The scheduler sees the queue one cycle late. That is safe because an entry
@@ -304,7 +314,12 @@ module cse_parser
     end
   end
 
-  assign apply_enable = queue_push || apply || restart_now || restart || cfg_valid || !rst_n;
+  // Search enables in the queue
+  assign enable_push = queue_push && address_code == CODE_SEARCH_EN && rx_data[0];
+  assign enable_pop = apply && head_code == CODE_SEARCH_EN && head_data[0];
+  assign static_hold = address_static && enables_waiting != '0;
+
+  assign apply_enable = queue_push || apply || restart_now || restart || cfg_valid || fabric_release || !rst_n;
 
   cse_clock_gate u_apply_gate (
     .clk         (core_clk),
@@ -317,6 +332,8 @@ module cse_parser
     if (!rst_n) begin
       queue_write_pointer <= '0;
       queue_read_pointer <= '0;
+      enables_waiting <= '0;
+      fabric_point <= '0;
       search_enable <= 1'b0;
       tile_mask <= 8'hFF;
       root_mask <= 3'h7;
@@ -328,6 +345,10 @@ module cse_parser
     end else begin
       queue_write_pointer <= queue_write_pointer + (QUEUE_INDEX_BITS + 1)'(queue_push);
       queue_read_pointer <= queue_read_pointer + (QUEUE_INDEX_BITS + 1)'(apply);
+      enables_waiting <= enables_waiting + (QUEUE_INDEX_BITS + 1)'(enable_push) - (QUEUE_INDEX_BITS + 1)'(enable_pop);
+      if (fabric_release) begin
+        fabric_point <= sample_count;
+      end
       restart <= restart_now;
       cfg_valid <= apply && head_code[3];
       cfg_tile <= head_code[2:0];
@@ -376,6 +397,10 @@ module cse_parser
     end
   end
 
+  // Samples parsed before a fabric reset are not one stream with those after
+  // it, so an enable queued before the reset restarts at the reset's point.
+  assign enable_margin = head_tag - fabric_point;
+
   assign active_enable = restart_now || !rst_n;
 
   cse_clock_gate u_active_gate (
@@ -395,7 +420,13 @@ module cse_parser
       interval_phase <= '0;
       window <= RESET_WINDOW;
     end else begin
-      restart_point <= fabric_restart ? sample_count : head_tag;
+      if (fabric_restart) begin
+        restart_point <= sample_count;
+      end else if (enable_margin < 0) begin
+        restart_point <= fabric_point;
+      end else begin
+        restart_point <= head_tag;
+      end
       period_length <= 19'(staged_period_blocks) * 19'(LANES);
       bin_shift <= staged_bin_shift;
       interval <= staged_interval;
