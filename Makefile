@@ -76,7 +76,7 @@ ci-flow: tile-place tile-check tile-early
 
 # The simulations' sign-off groups of both levels run beside the flow.
 ci:
-	$(MAKE) check-cases model-test reset-x bench-reset-min bench-reset-min-faults
+	$(MAKE) check-cases model-test reset-x bench-reset-min bench-reset-min-faults bench-link-rx
 	$(MAKE) -j3 --output-sync=target signoff-quick-tile signoff-quick-top ci-flow
 
 # Every level to GDS (the top through its timing ECO), the tile's views from

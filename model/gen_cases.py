@@ -364,6 +364,131 @@ def case_parser(lanes):
                             f"(signal 70 LSB rms, noise 20 LSB rms). Cell at position {position}.")
 
 
+# Restart cases
+
+HISTORY_SAMPLES = 512
+STATIC_NAMES = ("PERIOD_BLOCKS", "BIN_SHIFT", "INTERVAL", "INTERVAL_RECIP", "INTERVAL_PHASE", "WINDOW")
+
+
+def search_bursts(restart, stop, period, position=SHORT_POSITION, interval=SHORT_INTERVAL):
+    """Bursts of a cell at one position of every period of a search restarted at restart."""
+    result = []
+    for start in range(restart + position - 2 * period, stop, period):
+        result.append((start, 1, 1.0, 0.0))
+        result.append((start + interval, 1, SECOND_GAIN, 0.0))
+    return result
+
+
+def receive(count, bursts_list, seed):
+    return pss.receive_signal(count, bursts_list, OFFSET_HZ, AMPLITUDE, NOISE, seed)
+
+
+def case_reenable(lanes):
+    # At the link's full rate the blocks fall behind, and the writer runs up
+    # to 511 samples past the p0 of the running block. The search stops after
+    # the block at p0 = 5 LANES, so sample 5 LANES + 512 is the one that waits
+    # in the writer when the enable behind it applies, one sample before the
+    # restart point.
+    values = settings(lanes, **short_geometry(lanes))
+    period = values["PERIOD_BLOCKS"] * lanes
+    last_block = 5 * lanes
+    stop = tag(last_block, lanes) + 1
+    restart = last_block + HISTORY_SAMPLES + 1
+    count = round_up(restart + 2 * period + 255 + lanes)
+    stream = Stream(receive(count, search_bursts(restart, count, period), seed=12))
+    stream.configure(values)
+    stream.replica(pss.replica_words(), "roots 0, 1, 2")
+    stream.write("SEARCH_EN", 1)
+    stream.send_to(stop)
+    stream.write("SEARCH_EN", 0)
+    stream.send_to(restart)
+    stream.write("SEARCH_EN", 1)
+    stream.send_to(count)
+    return stream, values, (f"Search stopped after the block at p0 {last_block} and enabled again "
+                            f"{HISTORY_SAMPLES + 1} samples past that p0, 2 periods. "
+                            f"Cell at position {SHORT_POSITION} of the second search.")
+
+
+def case_statics(lanes):
+    # The first disable waits in the queue behind the blocks that lag the
+    # writer, so the enable and the static writes behind it are parsed long
+    # before that enable applies.
+    values = settings(lanes, **short_geometry(lanes))
+    period = values["PERIOD_BLOCKS"] * lanes
+    later = {"PERIOD_BLOCKS": 20, "BIN_SHIFT": 1, "INTERVAL": 75, "INTERVAL_RECIP": recip(75),
+             "INTERVAL_PHASE": 0x20_0000, "WINDOW": 3}
+    later_period = later["PERIOD_BLOCKS"] * lanes
+    first_stop = 400
+    second = first_stop + 10
+    second_stop = second + 2 * period + 255 + lanes
+    third = second_stop + 3
+    count = round_up(third + later_period + 255 + lanes)
+    cells = (search_bursts(0, second, period)
+             + search_bursts(second, third, period, position=31)
+             + search_bursts(third, count, later_period, position=44, interval=later["INTERVAL"]))
+    stream = Stream(receive(count, cells, seed=13))
+    stream.configure(values)
+    stream.replica(pss.replica_words(), "roots 0, 1, 2")
+    stream.write("SEARCH_EN", 1)
+    stream.send_to(first_stop)
+    stream.write("SEARCH_EN", 0)
+    stream.send_to(second)
+    stream.write("SEARCH_EN", 1)
+    stream.send_to(second + 1)
+    for name in STATIC_NAMES:
+        stream.write(name, later[name])
+    stream.send_to(second_stop)
+    stream.write("SEARCH_EN", 0)
+    stream.send_to(third)
+    stream.write("SEARCH_EN", 1)
+    stream.send_to(count)
+    return stream, values, ("Static writes one sample after an enable belong to the restart after it. "
+                            f"Searches from samples 0, {second} and {third}, cells at positions "
+                            f"{SHORT_POSITION}, 31 and 44.")
+
+
+def case_backlog(lanes):
+    stream, values = standard(lanes, 1, seed=14, setting_changes=short_geometry(lanes),
+                              signal_options={"position": SHORT_POSITION, "interval": SHORT_INTERVAL},
+                              count=640)
+    return stream, values, ("The configuration of recover with 640 samples, for a backlog at the link's "
+                            "full rate that a fabric reset cuts.")
+
+
+def case_queued(lanes):
+    values = settings(lanes, **short_geometry(lanes))
+    period = values["PERIOD_BLOCKS"] * lanes
+    count = 420
+    stream = Stream(signal(count, period, seed=15, position=SHORT_POSITION, interval=SHORT_INTERVAL))
+    stream.configure(values)
+    stream.replica(pss.replica_words(), "roots 0, 1, 2")
+    stream.write("SEARCH_EN", 1)
+    stream.send_to(400)
+    stream.write("SEARCH_EN", 0)
+    stream.send_to(408)
+    stream.write("SEARCH_EN", 1)
+    stream.send_to(count)
+    return stream, values, ("The configuration of recover, then a disable and an enable that are still "
+                            "queued when a fabric reset cuts the case at its end.")
+
+
+def case_handoff(lanes):
+    # Periods of two blocks are outside the limits of the refiner's settings,
+    # and its words mean nothing here. They come early and often, which is
+    # what the link resets need.
+    values = settings(lanes, PERIOD_BLOCKS=2, BIN_SHIFT=0, INTERVAL=lanes, INTERVAL_RECIP=recip(lanes),
+                      WINDOW=0)
+    period = values["PERIOD_BLOCKS"] * lanes
+    count = round_up(6 * period + 255 + lanes)
+    stream = Stream(signal(count, period, seed=13, position=3, interval=lanes, amplitude=6.0))
+    stream.configure(values)
+    stream.replica(pss.replica_words(), "roots 0, 1, 2")
+    stream.write("SEARCH_EN", 1)
+    stream.send_to(count)
+    return stream, values, ("Periods of two blocks, 6 periods, with a report after each and an AFC word "
+                            "after each from the second on. Bursts every period, at 6 LSB rms.")
+
+
 # Tile cases: a program for the tile testbench and the cand_ beats that the
 # model expects from it (format in tests/cases/README.rst)
 
@@ -841,6 +966,11 @@ CASES = {
     "workload": case_workload,
     "parser": case_parser,
     "defaults": case_defaults,
+    "reenable": case_reenable,
+    "statics": case_statics,
+    "backlog": case_backlog,
+    "queued": case_queued,
+    "handoff": case_handoff,
 }
 
 

@@ -19,6 +19,10 @@ module cse_tb;
   localparam int PHASE_INC_RESET [8] = '{-76459, -54613, -32768, -10923, 10923, 32768, 54613, 76459};
   localparam int POWER_WINDOW_CYCLES = 46000;
   localparam int THROUGHPUT_POSITIONS = 160;
+  localparam int HISTORY_SAMPLES = 512;
+  localparam real STALL_LIMIT_NS = 100000.0;
+  localparam int LINK_RESET_TRIALS = 16;
+  localparam int AFC_RESET_TRIALS = 8;
 
   localparam int PACE_FULL = 0;
   localparam int PACE_BURST = 1;
@@ -74,6 +78,7 @@ module cse_tb;
 
   // Run settings
   string test_name = "";
+  string part_name = "";
   int seed = 1;
   real core_period_ns = 0.943;
   real core_high_ns = 0.472;
@@ -159,6 +164,17 @@ module cse_tb;
   real release_ns = 0.0;
   int release_taken = 0;
   real last_activity_ns = 0.0;
+
+  // Sample link stall watch
+  real stall_limit_ns = 0.0;
+  int watched_words = 0;
+  real watched_since_ns = 0.0;
+  real longest_stall_ns = 0.0;
+
+  // Link reset trials
+  int packets_aborted = 0;
+  int packets_whole = 0;
+  int afc_words_moved = 0;
 
   // Common tasks
 
@@ -439,6 +455,22 @@ module cse_tb;
     end
   end
 
+  // A restart that never frees the history holds the link for good. A held
+  // static write or a full history waits at most until the blocks have drained
+  // the history, about 50 blocks, so the restart runs fail well beyond that.
+  always @(negedge fab_clk) begin : stall_watch
+    if (!smp_valid || smp_words_taken != watched_words) begin
+      watched_words = smp_words_taken;
+      watched_since_ns = $realtime;
+    end else if ($realtime - watched_since_ns > longest_stall_ns) begin
+      longest_stall_ns = $realtime - watched_since_ns;
+    end
+    if (stall_limit_ns > 0.0 && $realtime - watched_since_ns > stall_limit_ns) begin
+      fail($sformatf("time-out: the sample link took no word for %0.0f ns, with word %0d of %0d on offer (%0d samples taken)",
+                     stall_limit_ns, stim_taken, stim_count, samples_taken));
+    end
+  end
+
   task automatic post_word(input logic [31:0] data, input logic last, input int index);
     offer_data = data;
     offer_last = last;
@@ -472,6 +504,26 @@ module cse_tb;
   task automatic send_stream();
     sender_busy = 1'b1;
     for (int index = 0; index < stim_count; index++) begin
+      if (!sender_stop) begin
+        pause_before(index);
+      end
+      if (!sender_stop) begin
+        post_word(stim_mem[index][31:0], stim_mem[index][32], index);
+      end
+    end
+    sender_busy = 1'b0;
+  endtask
+
+  // The case's samples alone, from its first SAMPLES header, for a fabric
+  // reset that keeps the configuration that the case writes
+  task automatic send_samples();
+    int first;
+    sender_busy = 1'b1;
+    first = packet_body(4'd0) - 1;
+    if (first < 0) begin
+      fail("the case has no SAMPLES packet");
+    end
+    for (int index = first; index < stim_count; index++) begin
       if (!sender_stop) begin
         pause_before(index);
       end
@@ -746,6 +798,16 @@ module cse_tb;
     load_case(name);
     start_expectations();
     start_sender();
+  endtask
+
+  task automatic start_samples(input string name);
+    load_case(name);
+    start_expectations();
+    sender_stop = 1'b0;
+    sender_busy = 1'b1;
+    fork
+      send_samples();
+    join_none
   endtask
 
   task automatic start_zero_case(input int periods);
@@ -1078,6 +1140,172 @@ module cse_tb;
     finish_case();
   endtask
 
+  // Restarts
+  // The cases run at the link's full rate, so that the blocks lag the writer
+  // and the enables wait in the configuration queue, as they do in a backlog.
+
+  function automatic bit part_on(input string name);
+    return part_name == "" || part_name == name;
+  endfunction
+
+  task automatic test_restart();
+    pace_mode = PACE_FULL;
+    stall_limit_ns = STALL_LIMIT_NS;
+
+    // Enable that restarts one sample past the writer
+    if (part_on("reenable")) begin
+      set_labels(3, 2);
+      run_case("reenable");
+    end
+
+    // Static writes parsed after an enable that waits in the queue
+    if (part_on("statics")) begin
+      set_labels(6, 1);
+      run_case("statics");
+    end
+    $display("longest sample link stall %0.0f ns", longest_stall_ns);
+  endtask
+
+  task automatic wait_link_stalled(input int cycles);
+    int stalled;
+    stalled = 0;
+    while (stalled < cycles) begin
+      @(posedge fab_clk);
+      stalled = smp_valid && smp_ready !== 1'b1 ? stalled + 1 : 0;
+    end
+  endtask
+
+  // Each fabric reset cuts a case with the configuration of recover, and then
+  // only the samples of recover follow. The restarted search must count them
+  // from the first one after the reset, as recover does from its enable.
+  task automatic test_restart_fab();
+    pace_mode = PACE_FULL;
+    stall_limit_ns = STALL_LIMIT_NS;
+    set_labels(2, 1);
+
+    // While the history holds the link, between two blocks
+    if (part_on("backlog")) begin
+      start_case("backlog");
+      wait_samples(HISTORY_SAMPLES);
+      wait_link_stalled(16);
+      #(jitter_ns(FAB_PERIOD_NS));
+      cut_with_reset(1'b0, 1'b1, 0.0, 0.0, RESET_MIN_NS);
+      start_samples("recover");
+      finish_case();
+    end
+
+    // With a disable and an enable still queued behind the running blocks
+    if (part_on("queued")) begin
+      start_case("queued");
+      wait (!sender_busy);
+      wait_fab(100);
+      if (result_index != 0) begin
+        fail("a report came out before the fabric reset that should cut the case");
+      end
+      #(jitter_ns(FAB_PERIOD_NS));
+      cut_with_reset(1'b0, 1'b1, 0.0, 0.0, RESET_MIN_NS);
+      start_samples("recover");
+      finish_case();
+    end
+
+    if (aborts_taken != 0) begin
+      fail($sformatf("%0d abort words after fabric resets alone", aborts_taken));
+    end
+    $display("longest sample link stall %0.0f ns", longest_stall_ns);
+  endtask
+
+  // Core reset while a report or AFC word waits on its link, whose ready then
+  // rises 1 to 8 core cycles after the pin falls. Every packet must arrive
+  // whole and equal to the model's, or end with the abort word after the words
+  // that moved, and every AFC word that moves must be the model's next one.
+  task automatic link_reset_trial(input int trial, input bit afc);
+    int delay_cycles;
+    int aborts;
+    delay_cycles = 1 + trial % 8;
+    if (afc) begin
+      set_result_ready(READY_HIGH, 100, 1);
+      set_afc_ready(READY_LOW, 0, 1);
+    end else begin
+      set_result_ready(READY_LOW, 0, 1);
+      set_afc_ready(READY_HIGH, 100, 1);
+    end
+    start_case("handoff");
+
+    // By report 5 one AFC word is on offer and two more wait in the FIFO
+    if (afc) begin
+      while (result_index < 15) begin
+        @(posedge fab_clk);
+      end
+    end else begin
+      while (res_valid !== 1'b1) begin
+        @(posedge fab_clk);
+      end
+    end
+    timing_random = shuffle(timing_random);
+    wait_fab(below(timing_random, 4));
+    #(jitter_ns(FAB_PERIOD_NS));
+
+    aborts = aborts_taken;
+    fork
+      begin
+        wait (!core_rst_n);
+        #(core_period_ns * real'(delay_cycles));
+        set_result_ready(READY_HIGH, 100, 1);
+        set_afc_ready(READY_HIGH, 100, 1);
+      end
+    join_none
+    cut_with_reset(1'b1, 1'b0, 0.0, RESET_MIN_NS, 0.0);
+    for (int cycle = 0; cycle < 100 && abort_required; cycle++) begin
+      @(posedge fab_clk);
+    end
+    if (abort_required) begin
+      fail("time-out: the abort word of the cut result packet did not come");
+    end
+    if (afc) begin
+      $display("AFC trial %0d: ready %0d core cycles after the fall, %0d AFC words moved",
+               trial, delay_cycles, afc_index);
+      afc_words_moved += afc_index;
+    end else begin
+      $display("result trial %0d: ready %0d core cycles after the fall, %0d words moved, %0s",
+               trial, delay_cycles, result_index,
+               aborts_taken != aborts ? "aborted" : result_index == 3 ? "whole" : "withdrawn");
+      packets_aborted += aborts_taken - aborts;
+      packets_whole += int'(result_index == 3);
+    end
+  endtask
+
+  task automatic test_link_reset();
+    pace_mode = PACE_FULL;
+    packets_aborted = 0;
+    packets_whole = 0;
+    afc_words_moved = 0;
+    set_labels(4, 2);
+
+    // The trials must reach into the reset, or they test nothing
+    if (part_on("result")) begin
+      for (int trial = 0; trial < LINK_RESET_TRIALS; trial++) begin
+        link_reset_trial(trial, 1'b0);
+      end
+      if (packets_aborted == 0 || packets_whole == 0) begin
+        fail($sformatf("the result trials missed the reset: %0d packets aborted, %0d whole",
+                       packets_aborted, packets_whole));
+      end
+    end
+    if (part_on("afc")) begin
+      for (int trial = 0; trial < AFC_RESET_TRIALS; trial++) begin
+        link_reset_trial(trial, 1'b1);
+      end
+      if (afc_words_moved == 0) begin
+        fail("the AFC trials missed the reset: no AFC word moved");
+      end
+    end
+    $display("link resets: %0d packets aborted, %0d whole, %0d AFC words moved", packets_aborted,
+             packets_whole, afc_words_moved);
+    set_result_ready(READY_HIGH, 100, 1);
+    set_afc_ready(READY_HIGH, 100, 1);
+    run_case("handoff");
+  endtask
+
   // Watchdog
   initial begin : watchdog
     #(6000000.0);
@@ -1089,6 +1317,9 @@ module cse_tb;
     string text;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
+    end
+    if (!$value$plusargs("part=%s", part_name)) begin
+      part_name = "";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -1165,9 +1396,11 @@ module cse_tb;
       end
       "reset_core": begin
         test_reset_core();
+        test_link_reset();
       end
       "reset_fab": begin
         test_reset_fab();
+        test_restart_fab();
       end
       "reset_min": begin
         test_reset_min();
@@ -1176,9 +1409,19 @@ module cse_tb;
         set_labels(0, 2);
         set_burst(10, 8);
         run_case("replica");
+        test_restart();
       end
       "workload": begin
         test_workload();
+      end
+      "restart": begin
+        test_restart();
+      end
+      "restart_fab": begin
+        test_restart_fab();
+      end
+      "link_reset": begin
+        test_link_reset();
       end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
