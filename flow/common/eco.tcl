@@ -6,8 +6,8 @@
 # One session makes one round (ECO_ROUND, from 1). Round 1 starts from the
 # routed database and its extraction, a later round from the round before.
 # Each round extracts its result and times it; the make rule runs another
-# round while setup or hold misses, three at most, and fails the stage when
-# the third still misses. In run top-17 round 2
+# round while setup misses or hold lies under its margin, three at most, and
+# fails the stage when the third still misses. In run top-17 round 2
 # stopped with RSZ-0074 (the global route of a refiner net that its setup
 # repair took up reached one of its four pins), in the same session as
 # round 1 and again in a new session after a fresh global route: a later
@@ -236,8 +236,8 @@ set eco_output $build/5_3_eco_r$round
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: round %d, before, setup %.2f ps, hold %.2f ps" $round $setup_before $hold_before]
-if {$setup_before >= 0 && $hold_before >= 0 && [llength $slow_clock_pins] == 0} {
-  puts "eco: both met and no slow clock pin, no change"
+if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && [llength $slow_clock_pins] == 0} {
+  puts "eco: both met with margin and no slow clock pin, no change"
   file copy -force $eco_input.spef $eco_output.spef
   set verdict "done"
 } elseif {[eco_round $round $slow_clock_pins] == 0} {
@@ -253,10 +253,10 @@ if {$setup_before >= 0 && $hold_before >= 0 && [llength $slow_clock_pins] == 0} 
   set setup_after [sta::worst_slack -max]
   set hold_after [sta::worst_slack -min]
   puts [format "eco: round %d, after, setup %.2f ps, hold %.2f ps (extracted)" $round $setup_after $hold_after]
-  if {$setup_after >= 0 && $hold_after >= 0} {
+  if {$setup_after >= 0 && $hold_after >= $eco_hold_margin} {
     set verdict "done"
   } elseif {$round >= 3} {
-    set verdict "missing"
+    set verdict [expr {$setup_after >= 0 && $hold_after >= 0 ? "done" : "missing"}]
   } else {
     set verdict "another round"
   }

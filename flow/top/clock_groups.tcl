@@ -113,9 +113,12 @@ proc pad_clock_pins {iterms count master} {
 }
 
 # A late group's entry pins move one level up the tree, to the net that
-# feeds their driving buffer, unless that is the root.
+# feeds their driving buffer, unless that is the root. A delay buffer of an
+# earlier round that fed only this group is removed with its net, since
+# nothing else would load it.
 proc promote_clock_pins {iterms root_net} {
-  set driver [[[lindex $iterms 0] getNet] getFirstOutput]
+  set net [[lindex $iterms 0] getNet]
+  set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     return 0
   }
@@ -126,6 +129,11 @@ proc promote_clock_pins {iterms root_net} {
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $parent
+  }
+  set pad [$driver getInst]
+  if {[string match clkpad* [$pad getName]] && [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
   }
   return 1
 }
