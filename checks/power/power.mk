@@ -41,7 +41,7 @@ POWER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 POWER_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   -Wno-ZERODLY -Wno-UNOPTFLAT -Wno-MODDUP --x-initial unique --x-assign unique -O1 --top-module cse_tb -Irtl/common
 
-.PHONY: check-power power-runs power-force
+.PHONY: check-power check-power-bad power-runs power-force
 .PRECIOUS: $(POWER_BUILD)/rtl/%.log $(POWER_BUILD)/gate/%.saif $(POWER_BUILD)/%.saif
 
 check-power:
@@ -50,6 +50,19 @@ check-power:
 	  --stage "$(POWER_STAGE_TEXT)" $(foreach load,$(POWER_LOADS),--load $(load) "$(POWER_RUN_$(load))") \
 	  $(foreach corner,$(POWER_LEAKAGE_CORNERS),--leakage $(corner)) \
 	  | tee $(POWER_BUILD)/report.txt; exit $${PIPESTATUS[0]}
+
+# The full load's STA log with one driver added that has loads and no
+# parasitics: the evaluation must refuse it
+check-power-bad: $(POWER_BUILD)/full.power.json tests/cases/checks/power_loaded_driver.py
+	python3 tests/cases/checks/power_loaded_driver.py $(POWER_BUILD)/full.sta.log $(POWER_BUILD)/bad.sta.log
+	@if python3 -c 'import sys; sys.path.insert(0, "checks/power"); import evaluate; \
+	    evaluate.read_sta_log(open("$(POWER_BUILD)/bad.sta.log").read())' 2> $(POWER_BUILD)/bad.txt; then \
+	  echo "FAIL check-power-bad: a driver with loads and no parasitics passed"; exit 1; \
+	fi; \
+	if ! grep -q "drivers without parasitics" $(POWER_BUILD)/bad.txt; then \
+	  tail -3 $(POWER_BUILD)/bad.txt; echo "FAIL check-power-bad: the evaluation failed for another reason"; exit 1; \
+	fi
+	@echo "PASS check-power-bad: the evaluation refuses a driver with loads and no parasitics"
 
 power-runs: $(foreach load,$(POWER_LOADS),$(POWER_BUILD)/$(load).power.json) \
   $(foreach corner,$(POWER_LEAKAGE_CORNERS),$(POWER_BUILD)/leakage_$(corner).json)
