@@ -87,3 +87,11 @@ top-20,top,eco,16.65,0,0.67,,0,,"ECO round 1: 203 cells, 401 nets; worst change 
 top-20,top,signoff,16.65,0,0.67,,0,83931,"signoff run --record on 4d3e5e3 (recorded in ca0dfad): SIGNOFF OPEN, 28 pass, only levels open; port skew 17.8 ps, TT clock slew 52.6 ps, data slew 300.2 ps, IR 0.603% VDD and 0.699% VSS, DRC 0, mutants 27 of 30, cell area 5,722.7 um2, wire 266,743 um"
 tile-19,tile,release,11.15,0,2.84,,0,7490.2,"signoff run --release on ca0dfad: SIGNOFF FAIL, 27 groups pass, mutants 25 of 30 (bar 26)"
 top-20,top,release,16.65,0,0.67,,0,83931,"signoff run --release on ca0dfad: SIGNOFF FAIL, 29 groups pass (record among them), levels fails because the tile is not signed off"
+tile-20,tile,signoff,11.15,0,2.84,,0,7490.2,"rebuilt from an empty build/ on 4e5cbfc's tile RTL (unchanged): every figure equals tile-19; SIGNOFF OPEN, 27 pass, mutants 25 of 30 (bar 26)"
+top-21,top,synth,,,,,,,"RTL of 7449bf1 (restart and link-reset mends)"
+top-21,top,place,-7.15,-17.80,20.44,,,,"ideal clocks; floorplan and placement scripts of top-20"
+top-21,top,tree,9.14,0,6.29,,,,"pads removed when a promoted group leaves them without a load: 198 pads, none unloaded"
+top-21,top,grt,4.11,0,-3.80,0,,68223,"no overflow; worst setup path into u_link_rx's read pointer"
+top-21,top,route,22.50,0,-4.64,,0,,"extracted, 0 router violations"
+top-21,top,eco,22.49,0,6.04,,0,,"ECO round 1: 55 cells, 110 nets, hold at its 6 ps margin; 5,814 hold cells routed"
+top-21,top,signoff,22.49,0,5.73,,0,83931,"signoff run --record: SIGNOFF OPEN, 28 pass, only levels open; mutants pass; cell area 5,765.2 um2, wire 275,710 um; flat timing setup +11.2 ps, hold +0.3 ps"
