@@ -21,9 +21,9 @@ Outline and pins
 =============  ====================  =======
 item           value                 run
 =============  ====================  =======
-outline        285.714 x 293.760 um  top-20
-area           83,931 um²            top-20
-tile outline   67.662 x 110.700 um   tile-19
+outline        285.714 x 293.760 um  top-21
+area           83,931 um²            top-21
+tile outline   67.662 x 110.700 um   tile-20
 =============  ====================  =======
 
 The origin is at the south-west corner. Every signal pin sits on the west
@@ -102,18 +102,18 @@ typical corner.
 =====  =====================  =========================  ========================
 rail   tile, limit 0.5%       top, limit 1.5%            engine (sum)
 =====  =====================  =========================  ========================
-VDD    0.127% (0.89 mV)       0.603% (4.22 mV)           0.73% (5.11 mV)
-VSS    0.119% (0.83 mV)       0.699% (4.89 mV)           0.82% (5.72 mV)
+VDD    0.127% (0.89 mV)       0.643% (4.50 mV)           0.77% (5.39 mV)
+VSS    0.119% (0.83 mV)       0.718% (5.02 mV)           0.84% (5.85 mV)
 =====  =====================  =========================  ========================
 
-The tile figures are from tile-19 (equal to tile-18's) and the top figures
-from top-20, with every tile at the 10.91 mW of the tile's own workload run.
+The tile figures are from tile-20 (equal to tile-18's) and the top figures
+from top-21, with every tile at the 10.91 mW of the tile's own workload run.
 The sum adds the worst point of each level, so it is an upper bound. The
-top's worst ``VDD`` point is on an SRAM's clock buffer in the spine
-(x = 99.1, y = 167.7 um), and its worst ``VSS`` point on a clock pad buffer
+top's worst ``VDD`` point is on a clock pad buffer in the spine
+(x = 59.5, y = 170.9 um), and its worst ``VSS`` point on another
 (x = 132.5, y = 167.4 um), not at a tile pin. Measured against the 0.63 V of
-the slow corner, the worst rail's 5.72 mV is 0.91%. The engine thus uses
-about 37% of its 2% on ``VDD`` and about 41% on ``VSS``. Every IR figure is an estimate, since the SRAMs draw a planning
+the slow corner, the worst rail's 5.85 mV is 0.93%. The engine thus uses
+about 39% of its 2% on ``VDD`` and about 42% on ``VSS``. Every IR figure is an estimate, since the SRAMs draw a planning
 figure.
 
 Clocks
@@ -140,7 +140,7 @@ its hold check. ``fab_clk`` clocks only the west end of the spine.
 The insertion delay from the clock pins to the top's own flops is given
 below as the mean arrival, which is also the reference of the port budgets
 (next section). The tiles' flops are clocked about 285 to 356 ps after
-their own clock pins at SS (tile-19), and the top's tree is built so that
+their own clock pins at SS (tile-20), and the top's tree is built so that
 its registers' mean arrival equals the tiles' pins plus the late insertion
 delay of their views (353 ps at SS). The tiles hang on a branch of their
 own, with a buffer at each tile's clock pin.
@@ -148,8 +148,8 @@ own, with a buffer at each tile's clock pin.
 ================  ==========  ==========  ==========  ======
 clock             SS          TT          FF          run
 ================  ==========  ==========  ==========  ======
-``core_clk``      585 ps      436 ps      350 ps      top-20
-``fab_clk``       142 ps      105 ps      84 ps       top-20
+``core_clk``      594 ps      447 ps      363 ps      top-21
+``fab_clk``       143 ps      106 ps      84 ps       top-21
 ================  ==========  ==========  ==========  ======
 
 Resets
@@ -236,22 +236,21 @@ between the tiles can cause no hold race. The latches add no shift cycle.
 =================  ==========  ===========  ==========  =========  ========
 chains             clock       tile chain   top flops   length     inverts
 =================  ==========  ===========  ==========  =========  ========
-0, 1               core_clk    591          421         2,785      no
-2, 3               core_clk    590          421         2,781      no
-4 to 7             core_clk    590          420         2,780      yes
-8, 9               core_clk    591          420         2,784      yes
-10 to 15           core_clk    590          420         2,780      yes
+0, 1               core_clk    591          422         2,786      yes
+2 to 7             core_clk    590          422         2,782      yes
+8, 9               core_clk    591          422         2,786      yes
+10 to 15           core_clk    590          422         2,782      yes
 16                 fab_clk     --           368         368        no
 =================  ==========  ===========  ==========  =========  ========
 
-The lengths are those of the chain files of tile-19 and top-20, where a tile
+The lengths are those of the chain files of tile-20 and top-21, where a tile
 chain counts four times. Each tile chain is walked clock leaf by clock leaf
 (``runs/tile-18.rst``), which changes the order of its flops but not their
 number. ``make check-scan`` walked every chain in the routed netlists and
-then shifted patterns through all 17 (44,868 flops, tile-19 and top-20,
-tree of commit ca0dfad). It found the order of the chain files, a lockup latch after
+then shifted patterns through all 17 (44,896 flops, tile-20 and top-21,
+tree of commit 0eec3b1). It found the order of the chain files, a lockup latch after
 every tile, and these lengths and inversions. A load of the longest chain
-takes 2,785 cycles, 13.9 us at 200 MHz.
+takes 2,786 cycles, 13.9 us at 200 MHz.
 
 Hand-off files
 --------------
@@ -289,26 +288,26 @@ to all eight instances.
 
 ``make check-handoff`` compares every port arc of each Liberty with the same
 arc timed flat on the hand-off netlists and SPEF, and passes when they agree
-within 5 ps. On the views of run top-20 (written by ``make handoff`` from
-the databases of commit ca0dfad) every arc agreed within 0.6 ps. The worst
+within 5 ps. On the views of run top-21 (written by ``make handoff`` from
+the databases of commit 0eec3b1) every arc agreed within 0.6 ps. The worst
 arcs, taken from the flat timing:
 
 ============  ===============  =========  =========
 link          arc              SS (ps)    FF (ps)
 ============  ===============  =========  =========
-sample        setup            152.0      77.0
-sample        hold             78.0       52.5
-sample        clock to output  305.0      168.2
-result        setup            143.6      69.8
-result        hold             60.1       42.1
-result        clock to output  314.4      170.0
-AFC           setup            183.0      89.4
-AFC           hold             27.5       22.3
-AFC           clock to output  298.2      162.7
-scan          clock to output  722.6      425.6
+sample        setup            130.4      64.4
+sample        hold             76.0       53.3
+sample        clock to output  316.7      171.7
+result        setup            129.6      62.7
+result        hold             63.0       44.2
+result        clock to output  322.8      174.3
+AFC           setup            110.8      55.5
+AFC           hold             81.0       52.2
+AFC           clock to output  295.9      161.7
+scan          clock to output  703.1      430.3
 ============  ===============  =========  =========
 
-The core chains' ``scan_out`` clock-to-output at SS is 722.6 ps, most of
+The core chains' ``scan_out`` clock-to-output at SS is 703.1 ps, most of
 it the clock's insertion delay to ``chain_end``: its QN goes through the
 port inverter, placed halfway between the register and the pin, and the
 port buffer. At top-15 that inverter stood 216 um east of the pins, and the
@@ -318,12 +317,12 @@ arc in either view.
 Status
 ------
 
-The last whole sign-off runs were tile-19 and top-20 (tree of commit
-ca0dfad), and both ended SIGNOFF OPEN. The tile passes every check but the
-mutant bar. The top passes 28 checks, among them setup and hold at every
-corner (+16.65 ps at SS, +0.67 ps at FF), clock slew (52.6 ps at TT against
-60 ps), port skew (17.8 ps at SS against 47.2 ps), data slew (300.2 ps at SS
-against 320 ps), routing with no router violation, DRC (0 on the windows
+The last whole sign-off runs were tile-20 and top-21 (tree of commit
+0eec3b1, RTL of commit 7449bf1), and both ended SIGNOFF OPEN. The tile
+passes every check but the mutant bar. The top passes 28 checks, among them
+setup and hold at every corner (+22.49 ps at SS, +5.73 ps at FF), clock slew
+(49.4 ps at TT against 60 ps), port skew (18.4 ps at SS against 47.2 ps),
+data slew (278.7 ps at SS against 320 ps), routing with no router violation, DRC (0 on the windows
 that sign-off reads, with the stock-class markers not judged), LVS, the IR
 drop above, crossings, ``rtl`` and ``equiv``, coverage, mutants (27 of 30)
 and the gate-level testbench. What stays open:
@@ -331,16 +330,16 @@ and the gate-level testbench. What stays open:
 ==========================================================  =======================================  =======
 item                                                        figure                                   run
 ==========================================================  =======================================  =======
-tile mutants                                                25 of 30 caught against 26               tile-19
-levels (the top judged with its tiles)                      open while the tile is OPEN              top-20
+tile mutants                                                25 of 30 caught against 26               tile-20
+levels (the top judged with its tiles)                      open while the tile is OPEN              top-21
 ==========================================================  =======================================  =======
 
 LVS traces the metal and vias to the cells' pins, since ASAP7 has no LVS
 deck. The testbench checks the combiner and AFC results against the
 reference model bit for bit, and all 24 of its gate-level runs pass on the
-routed netlists (``gatesim``, top-20). The top's own cells are twice the
+routed netlists (``gatesim``, top-21). The top's own cells are twice the
 first estimate (see the specification under *Cells and flops*). Its clock
-tree is balanced by register group (``runs/top-19.rst``), with 248 small
-delay buffers in front of early groups and one chain of six for the tiles'
+tree is balanced by register group (``runs/top-19.rst``), with 198 small
+delay buffers in front of early groups (top-21) and one chain of six for the tiles'
 insertion delay, in place of release 1.1's 170 delay buffers. Power, clock
 gating and the SLVT share are recorded in ``doc/power.rst``.

@@ -9,8 +9,8 @@ and one root. The targets are ratios to full load: idle at most 15% and
 partial at most 30%. The same layouts give the clock-gating share (at least
 90% of flops behind a gate) and the SLVT share (at most 28% of cells).
 
-All figures rest on the routed tile of run tile-19 (equal to tile-18) and the
-routed top of run top-20 after its ECO.
+All figures rest on the routed tile of run tile-20 (equal to tile-18) and the
+routed top of run top-21 after its ECO.
 Each figure appears once, in the tables, so that a rebuilt layout changes
 one place.
 
@@ -21,9 +21,9 @@ Measurement
 item                   value
 =====================  ===========================================================
 command                ``make check-power POWER_STAGE=routed``, tree of commit
-                       ef651d2 (the layouts of ca0dfad)
+                       0eec3b1
 netlists, parasitics   ``layout/final.v`` and ``parasitics/TT.spef`` written by the
-                       sign-off runs of tile-19 and top-20
+                       sign-off runs of tile-20 and top-21
 corner                 TT, 0.70 V, 25 C, ``core_clk`` 0.943 ns, ``fab_clk`` 2.0 ns
 activity               gate-level run of the top netlist with the tile netlist in
                        all eight places, SAIF over the window, seed 1
@@ -54,9 +54,9 @@ Results
 ==========  ==========  ========  ========  =============  ===============  ========
 load        engine      top       tiles     clock network  share of full    limit
 ==========  ==========  ========  ========  =============  ===============  ========
-full        91.62 mW    5.29 mW   86.33 mW  22.67 mW       100%
-partial     18.69 mW    4.52 mW   14.17 mW  7.24 mW        20.4%            30%
-idle        6.19 mW     3.14 mW   3.05 mW   4.32 mW        6.8%             15%
+full        91.42 mW    5.10 mW   86.33 mW  22.44 mW       100%
+partial     18.46 mW    4.29 mW   14.17 mW  7.01 mW        20.2%            30%
+idle        5.95 mW     2.90 mW   3.05 mW   4.08 mW        6.5%             15%
 ==========  ==========  ========  ========  =============  ===============  ========
 
 Both ratios pass. Leakage at TT is 0.45 to 0.57 mW, depending on the load's
@@ -83,27 +83,25 @@ full rate whatever the root mask, and only the lanes drop to one root.
 
 The partial ratio holds only while the top's own power with the search off
 stays below one tile's full-load power, since six tiles and two roots are
-gated and the top is not. The check compares the two: 3.14 mW against
-10.79 mW for the mean tile, which passes. The top's idle power rose by
-0.2 mW from top-18, most of it in its clock network, which now carries the
-248 delay buffers of the group balancing (27 of them without a load, see
-``runs/top-19.rst``).
+gated and the top is not. The check compares the two: 2.90 mW against
+10.79 mW for the mean tile, which passes. The top's clock network carries
+the 198 delay buffers of the group balancing (``runs/top-19.rst``).
 
 The tile's own sign-off run gives 10.91 mW at TT on its own testbench's
-workload (tile-19), which agrees with the tiles in the engine run.
+workload (tile-20), which agrees with the tiles in the engine run.
 
 Clock gating
 ------------
 
 ``make check-gating`` counts the flops with a clock gate between them and
-the clock port, on the routed netlists (tree of commit ca0dfad).
+the clock port, on the routed netlists (tree of commit 0eec3b1).
 
 ==================  =======  =======  =======  ======  =============
 level               flops    gated    ungated  share   layout
 ==================  =======  =======  =======  ======  =============
-tile                4,722    4,640    82       98.3%   tile-19
-top                 7,092    6,776    316      95.5%   top-20
-engine (8 tiles)    44,868   43,896   972      97.8%   tile-19, top-20
+tile                4,722    4,640    82       98.3%   tile-20
+top                 7,120    6,804    316      95.6%   top-21
+engine (8 tiles)    44,896   43,924   972      97.8%   tile-20, top-21
 ==================  =======  =======  =======  ======  =============
 
 The tile's 82 ungated flops are the ``cfg_`` port registers and
@@ -118,14 +116,14 @@ SLVT share
 ----------
 
 ``make check-slvt`` counts the standard cells of each Vt on the routed
-netlists, leaving out taps, fill and decaps (tree of commit ca0dfad).
+netlists, leaving out taps, fill and decaps (tree of commit 0eec3b1).
 
 ==================  =======  =======  =====  ======  ===============
 level               cells    LVT      SLVT   share   layout
 ==================  =======  =======  =====  ======  ===============
-tile                32,241   31,920   321    1.0%    tile-19
-top                 39,777   39,404   373    0.9%    top-20
-engine (8 tiles)    297,705  294,764  2,941  1.0%    tile-19, top-20
+tile                32,241   31,920   321    1.0%    tile-20
+top                 40,269   39,838   431    1.1%    top-21
+engine (8 tiles)    298,197  295,198  2,999  1.0%    tile-20, top-21
 ==================  =======  =======  =====  ======  ===============
 
 Both levels are synthesized on LVT alone, so every SLVT cell comes from
@@ -144,8 +142,8 @@ probabilities. Each corner is read in a session of its own.
 ==========================  ==========  ==========  ==========  =============
 corner                      engine      top         tiles       one tile
 ==========================  ==========  ==========  ==========  =============
-SS (0.63 V, 100 C)          4.296 mW    0.602 mW    3.694 mW    0.462 mW
-TT (0.70 V, 25 C)           0.452 mW    0.064 mW    0.388 mW    0.049 mW
+SS (0.63 V, 100 C)          4.301 mW    0.608 mW    3.694 mW    0.462 mW
+TT (0.70 V, 25 C)           0.452 mW    0.065 mW    0.388 mW    0.049 mW
 FF (0.77 V, 0 C)            0.249 mW    0.036 mW    0.213 mW    0.027 mW
 ==========================  ==========  ==========  ==========  =============
 
@@ -163,8 +161,8 @@ What the figures leave out
   usable power model, so they are left out of every figure above. The
   specification plans 0.8 mW for each 256x32 and 1.2 mW for each 256x64,
   4.8 mW in all, and the IR analysis uses those figures. Added to every
-  load as a constant, they would give 96.4 mW at full load, and ratios of
-  11.4% (idle) and 24.4% (partial). These three numbers are estimates.
+  load as a constant, they would give 96.2 mW at full load, and ratios of
+  11.2% (idle) and 24.2% (partial). These three numbers are estimates.
 * **Corners.** Dynamic power is measured at TT alone, and leakage at SS,
   TT and FF.
 * **Glitches.** The gate-level run has no cell delays, so glitch power is

@@ -927,7 +927,7 @@ levels, and the flow stitches the chains to them. The tile ties ``scan_out``
 low in its RTL. The top's ``scan_out`` pins are the chain outputs, and their
 value in functional mode is free. At 200 MHz a load of the longest chain takes
 about 13 us. The built chains hold 590 or 591 flops in a tile (tile-10),
-2,780 to 2,785 on the top's core chains and 368 on the fabric chain (top-15),
+2,782 to 2,786 on the top's core chains and 368 on the fabric chain (top-21),
 and the integration notes list each.
 
 Budgets
@@ -997,15 +997,15 @@ fill and decaps.
 =====================  ========  ============  ==================  ==============
 level                  plan      synthesis     placed and routed   run
 =====================  ========  ============  ==================  ==============
-tile                   26,000    31,078        33,723              tile-10
-top, own cells         16,000    32,661        39,917              top-15
-engine                 224,000   281,285       309,701             tile-10, top-15
+tile                   26,000    31,078        32,241              tile-20
+top, own cells         16,000    33,161        40,269              top-21
+engine                 224,000   281,785       298,197             tile-20, top-21
 =====================  ========  ============  ==================  ==============
 
-The routed tile adds 2,080 hold buffers, most of them on scan inputs. The
-routed top adds 7,256 cells to its synthesis: hold buffers, the clock tree
-with its delay buffers for the tiles' insertion delay, and repair buffers,
-while placement first removes the synthesis buffers and sizes its own. The
+The routed tile adds 627 hold buffers, most of them on scan inputs. The
+routed top adds 7,108 cells to its synthesis: 5,814 hold buffers, the clock
+tree with its 198 balancing buffers, and repair buffers, while placement
+first removes the synthesis buffers and sizes its own. The
 64 scan lockup latches are in the RTL from top-14 on, so synthesis counts
 them. The unit tables below come from the synthesis of top-13 (32,441
 cells), which differs from that of top-15 by the lockup latches, the chain

@@ -40,18 +40,20 @@ failure lines.
 Stages
 ------
 
-==============================  ===================  ===================
-stage (setup at SS, hold at FF) top-20               top-21
-==============================  ===================  ===================
-placement, ideal clocks         --                   -7.15, +20.44
-tree, after repair              +8.42, +2.71         +9.14, +6.29
-global route, after repair      +5.42, +7.98         +4.11, -3.80
-route, extracted                +16.64, -1.79        +22.50, -4.64
-ECO, extracted                  +16.65, +0.67        +22.49, +6.04
-ECO size                        203 cells, 401 nets  55 cells, 110 nets
-hold cells (routed)             5,433                5,814
-balancing pads (tree)           248, 27 unloaded     198, none unloaded
-==============================  ===================  ===================
+================================  ===================  ===================
+stage (setup at SS, hold at FF)   top-20               top-21
+================================  ===================  ===================
+placement, ideal clocks           --                   -7.15, +20.44
+tree, after repair                +8.42, +2.71         +9.14, +6.29
+global route, after repair        +5.42, +7.98         +4.11, -3.80
+route, extracted                  +16.64, -1.79        +22.50, -4.64
+ECO, extracted                    +16.65, +0.67        +22.49, +6.04
+sign-off                          +16.65, +0.67        +22.49, +5.73
+flat timing                       +11.2, -4.4          +11.2, +0.3
+ECO size                          203 cells, 401 nets  55 cells, 110 nets
+hold cells (routed)               5,433                5,814
+balancing pads (tree)             248, 27 unloaded     198, none unloaded
+================================  ===================  ===================
 
 Global route had no overflow. Its worst setup path before repair ran into
 ``u_link_rx``'s read pointer (-1.93 ps after the first repair, +4.98 ps
@@ -76,3 +78,32 @@ Tree-stage log lines::
 
 Tile-20 equals tile-19 in every figure of its sign-off run (setup
 +11.15 ps, hold +2.84 ps, cell area 4,848.4 um2, 10.907 mW).
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/cse_top.toml --record`` on the routed top-21 ended
+SIGNOFF OPEN with 28 groups passing and only ``levels`` open, as the tile
+is::
+
+    figures: ... synth_cells=33161 ... cell_area_um2=5765.2 wire_length_um=2.7571e+05 power_mw=112.21
+             period_ns=0.943 setup_slack_ns=0.022487 hold_slack_ns=0.005729 ...
+    SIGNOFF OPEN cse_top (not signed off): 28 passed; open: levels
+
+Sign-off reads hold 0.3 ps below the ECO's own extraction (+5.73 against
++6.04 ps). Flat timing across the hierarchy, which top-20 missed by 4.4 ps
+on the tile FIFO paths into ``u_cand_arb``, now meets hold at FF by
++0.3 ps, the view's hidden 5.4 ps being covered by the ECO's margin. The
+power check gives 91.42, 18.46 and 5.95 mW at full, partial and idle load
+(6.5%, 20.2%); idle fell by 0.24 mW from top-20 with the 50 fewer pads.
+
+The skew report (``make check-skew``) found one group out of line: the
+registers behind ``u_combiner/u_compare_gate`` arrive at 667.3 ps at SS at
+the tree stage and 691.8 ps routed, against 580 to 625 ps for the other
+groups, although the balancing's last round reported every group within
+25 ps. Their pair with the decide gate's registers changes skew by 43.7 ps
+from SS to FF at the tree stage and 53.0 ps routed (top-20: worst pair
+22.6 ps routed). The group has two pads in front of its gate where its
+neighbours have one; whether a pad was added after a later round moved it,
+or the tree stage's repair lengthened its branch, was not traced in this
+run. Setup and hold are met on its paths at both corners.

@@ -14,69 +14,65 @@ and everything visible at the ports in [doc/interface.rst](doc/interface.rst).
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS from
-`make`. The last whole sign-off runs are tile-19 and top-20, on the tree of
-commit ca0dfad, which is also the tree of release 1.2. Their `build/`
-started empty, so the tile (equal to tile-18 in every figure) and
-the top through placement were rebuilt from the committed scripts.
+`make`. The last whole sign-off runs are tile-20 and top-21, on the tree of
+commit 0eec3b1, which is also the tree of release 1.3. The RTL is that of
+commit 7449bf1, which mends four faults of restarts and link resets
+(`runs/top-21.rst`). Their `build/` started empty, so the tile (equal to
+tile-19 in every figure) and the top were rebuilt from the committed
+scripts.
 
-* `cse_tile`: SIGNOFF OPEN (run tile-19). Every check passes except the
+* `cse_tile`: SIGNOFF OPEN (run tile-20). Every check passes except the
   mutant bar, 25 of 30 caught against 26.
-* `cse_top`: SIGNOFF OPEN (run top-20). 28 checks pass, among them setup
-  (+16.65 ps at SS), hold (+0.67 ps at FF), clock slew and port skew, the
+* `cse_top`: SIGNOFF OPEN (run top-21). 28 checks pass, among them setup
+  (+22.49 ps at SS), hold (+5.73 ps at FF), clock slew and port skew, the
   comparison with the RTL (`rtl`) and with synthesis (`equiv`), crossings,
   DRC, LVS, IR drop, routing, the testbench on RTL and netlists, coverage
   and the mutants (27 of 30). Only `levels` is open, because the tile is.
-* Own checks on tile-19 and top-20: scan shift through all 17 chains, clock
+* Own checks on tile-20 and top-21: scan shift through all 17 chains, clock
   gating, SLVT share, broadcast latency, the clock skew by register group,
-  the hand-off port arcs and the power ratios pass. Flat timing across the
-  hierarchy fails on hold at FF by 4.4 ps (open items below); its setup at
-  SS is +11.2 ps.
-* Since release 1.1 the top's clock tree is balanced by register group: the
-  tiles hang on a branch of their own, each gate's group and each leaf of
-  free registers is brought to one arrival, and one delay chain stands for
-  the tiles' insertion delay (`runs/top-19.rst`). Setup is met at global
-  route, and no pair of talking register groups changes its skew by more
-  than 30 ps between SS and FF.
+  flat timing, the hand-off port arcs and the power ratios pass.
 
 ### Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup at SS, 0.63 V, 100 C | slack >= 0 at 0.943 ns | tile +11.15 ps, top +16.65 ps | tile-19, top-20, ca0dfad |
-| core clock hold at FF | slack >= 0 | tile +2.84 ps, top +0.67 ps | tile-19, top-20, ca0dfad |
-| fabric clock and scan shift (500 MHz, 200 MHz) | slack >= 0 | every setup and hold check met | top-20, ca0dfad |
-| port skew at the core port registers, SS | 47.2 ps | 17.8 ps (top), 15.3 ps (tile) | top-20, tile-19, ca0dfad |
-| clock slew at TT | 60 ps | tile 36.9 ps, top 52.6 ps | tile-19, top-20, ca0dfad |
-| data slew at SS | 320 ps | top 300.2 ps | top-20, ca0dfad |
-| static IR drop per rail (tile 0.5%, top 1.5%) | 2% | VDD 0.127% + 0.603%, VSS 0.119% + 0.699% | tile-19, top-20, ca0dfad |
-| SLVT share | 28% | 1.0% of the engine's cells | `make checks` on top-20, ca0dfad |
-| clock gating | 90% of flops | 97.8% of the engine's flops | `make checks` on top-20, ca0dfad |
-| broadcast latency | 7 cycles in every tile | 7 in all 8 tiles | `make checks` on top-20, ca0dfad |
-| idle power | 15% of full load | 6.8% (6.19 of 91.62 mW) | `make check-power` on top-20, ca0dfad |
-| partial-load power | 30% of full load | 20.4% (18.69 mW) | `make check-power` on top-20, ca0dfad |
-| throughput at 7.68 Msps | 138 cycles a position | 116 cycles (engine and tile benches) | top-20, tile-19 |
-| plain channels between tiles | 10 um | 5.01 um | top-16 (same floorplan at top-20) |
-| tile starting utilization | 62% | 62% at the floorplan | tile-19 |
-| cells | 26,000 a tile, 16,000 in the top (estimates) | 31,078 and 32,987 after synthesis | tile-19, top-20 |
-| combiner and AFC results against the model | bit for bit | 24 of 24 gate-level runs pass | top-20, ca0dfad |
+| core clock setup at SS, 0.63 V, 100 C | slack >= 0 at 0.943 ns | tile +11.15 ps, top +22.49 ps | tile-20, top-21, 0eec3b1 |
+| core clock hold at FF | slack >= 0 | tile +2.84 ps, top +5.73 ps | tile-20, top-21, 0eec3b1 |
+| fabric clock and scan shift (500 MHz, 200 MHz) | slack >= 0 | every setup and hold check met | top-21, 0eec3b1 |
+| port skew at the core port registers, SS | 47.2 ps | 18.4 ps (top), 15.3 ps (tile) | top-21, tile-20, 0eec3b1 |
+| clock slew at TT | 60 ps | tile 36.9 ps, top 49.4 ps | tile-20, top-21, 0eec3b1 |
+| data slew at SS | 320 ps | top 278.7 ps | top-21, 0eec3b1 |
+| static IR drop per rail (tile 0.5%, top 1.5%) | 2% | VDD 0.127% + 0.643%, VSS 0.119% + 0.718% | tile-20, top-21, 0eec3b1 |
+| SLVT share | 28% | 1.0% of the engine's cells | `make checks` on top-21, 0eec3b1 |
+| clock gating | 90% of flops | 97.8% of the engine's flops | `make checks` on top-21, 0eec3b1 |
+| broadcast latency | 7 cycles in every tile | 7 in all 8 tiles | `make checks` on top-21, 0eec3b1 |
+| idle power | 15% of full load | 6.5% (5.95 of 91.42 mW) | `make check-power` on top-21, 0eec3b1 |
+| partial-load power | 30% of full load | 20.2% (18.46 mW) | `make check-power` on top-21, 0eec3b1 |
+| throughput at 7.68 Msps | 138 cycles a position | 116 cycles (engine and tile benches) | top-21, tile-20 |
+| plain channels between tiles | 10 um | 5.01 um | top-21 |
+| tile starting utilization | 62% | 62% at the floorplan | tile-20 |
+| cells | 26,000 a tile, 16,000 in the top (estimates) | 31,078 and 33,161 after synthesis | tile-20, top-21 |
+| combiner and AFC results against the model | bit for bit | 24 of 24 gate-level runs pass | top-21, 0eec3b1 |
 
-The layouts and sign-off runs are of commit ca0dfad. Two own checks were
-fixed after it on those layouts, flat timing (ef651d2) and power (f7c8cd0),
-and their figures come from the fixed scripts (`runs/top-19.rst`).
 Power is standard-cell power at TT on routed parasitics; leakage at SS, TT
 and FF is in `doc/power.rst`. The SRAMs have only a typical timing view, so
 every figure through an SRAM is an estimate.
 
-### RTL freeze
+### RTL changes
 
-The RTL is frozen as of commit b08b5f6. Its last change shortened the
-top's sample-ready path, which missed by 118 ps after the top's clock tree
-(run top-09), without changing its function. Later RTL changes need a reason
-from a report, the review or a failing test. One has been made since
-(commit c06c70a): the tile-to-tile scan links with their lockup latches and
-the chain-end registers moved into the top's RTL, so that RTL, synthesis and
-layout carry the same connections, and a constant bit of the combiner's store
-left its register; the whole bench and the mutants ran again after it.
+The RTL was frozen as of commit b08b5f6, and later changes need a reason
+from a report, the review or a failing test. Two have been made since.
+Commit c06c70a moved the tile-to-tile scan links with their lockup latches
+and the chain-end registers into the top's RTL, so that RTL, synthesis and
+layout carry the same connections. Commit 7449bf1 mends four faults that
+the bench had not reached: a sample-link hang when a restart point lies one
+sample ahead of the history writer, static writes parsed after an enable
+reaching the search that the enable starts, a queued enable restarting the
+search before a fabric reset, and link FIFO entries rewritten by one
+domain's reset while the other still read them. Each has a test in the top
+bench (runs `replica`, `reset_fab` and `reset_core`) or in `tb/link_rx`
+that fails on the RTL before it. The whole bench, the four-state reset run
+and the mutants ran again after each change.
 
 ### Open items
 
@@ -85,34 +81,29 @@ left its register; the whole bench and the mutants ran again after it.
   of the five survivors changes what the tile's ports show under inputs
   that the interface allows. This is the one row in `signoff/pending`.
 * `levels`: the top is judged with its tile, so it stays open while the
-  tile's mutant bar is missed (top-20).
-* Top hold margin: hold at FF is met by +0.67 ps. The ECO's hold repair,
-  held to the setup margin, stopped short of its 6 ps margin (203 cells, more
-  than top-18's 92), so the ECO grew rather than fell (`runs/top-19.rst`).
-* Flat timing across the hierarchy (`make check-flat-timing`, top-20 with
-  tile-19): setup at SS is +11.2 ps, but hold at FF misses by 4.4 ps on 15
-  endpoints in both modes, all from a tile's candidate FIFO into
-  `u_cand_arb`'s entry registers. The top's own sign-off, with the tile's FF
-  view, reads +0.67 ps there; the view hides about 5 ps that the ECO's 6 ps
-  hold margin is meant to cover, but the ECO stopped after one round at
-  +0.67 ps, since it starts another only on a miss below zero. This is the
-  `flat_timing` row in `signoff/pending`.
-* One pair of register groups, the S3 gate of tile 1 against tile 1, changes
-  its skew by 22.6 ps between SS and FF on the routed top (31.1 ps at the
-  tree stage): the tiles' own tree shrinks from SS to FF a little more than
-  the top's path to its S3 registers.
-* The group balancing leaves 27 of its `BUFx4` pads without a load: when
-  a group padded in one round moves up the tree in the next, its pad stays
-  behind on the old net (27 in top-20, found by the power check). They are
-  clocked and draw a little clock power; removing them after the balancing
-  is the fix, not yet made.
+  tile's mutant bar is missed (top-21).
+* Flat timing across the hierarchy (`make check-flat-timing`, top-21 with
+  tile-20) meets hold at FF by +0.3 ps on a tile's candidate FIFO into
+  `u_cand_arb`, where the top's own sign-off reads +5.73 ps: the tile's FF
+  view hides about 5.4 ps, which the ECO's 6 ps hold margin covers with
+  little to spare. Its setup at SS is +11.2 ps.
+* One group of registers, those behind the combiner's compare gate, arrives
+  65 ps after the other groups at SS at the tree stage (667.3 ps against
+  580 to 625 ps) and 70 ps after them routed, although the balancing's last
+  round put every group within 25 ps. Against the decide gate's registers
+  its skew then changes by 53.0 ps from SS to FF (43.7 ps at the tree stage;
+  top-20's worst pair changed by 22.6 ps). Timing is met on those paths at
+  both corners. The cause, somewhere between the balancing and the end of
+  the tree stage, was not found in this run.
 * Repeatability: the global-route stage repeats exactly from the same tree
-  database, and the mirroring step now runs in a session of its own and
-  repeats (`runs/top-19.rst`). A second complete `make signoff` from a clean
-  checkout of the release tree was not run, so the README's top figures
-  rest on one run of the flow after placement (top-20).
+  database, and the mirroring step runs in a session of its own and repeats
+  (`runs/top-19.rst`). The top after placement was built once for this RTL
+  (top-21), so the README's top figures rest on one run of the flow.
 * The top has twice its planned cells (the candidate buffers and the
   refiner are the bulk).
+* The bench runs take 70 to 80 s of CPU in all, over the 40 s that sign-off
+  names as the point where its gate-level and mutant runs slow down; the
+  restart and link-reset tests added about 25 s.
 
 ### Release 1.0
 
@@ -138,7 +129,7 @@ top-18. It changes no function: the RTL is the frozen RTL of release 1.0.
 
 | item | value |
 |---|---|
-| commit | 74fef45 (the tree of both release runs and of every figure above; the documents were completed in the commits after it) |
+| commit | 74fef45 (the tree of both release runs; the documents were completed in the commits after it) |
 | `signoff run signoff/cse_tile.toml --release` | SIGNOFF FAIL: 27 groups pass, `mutants` fails at 25 of 30 against 26 |
 | `signoff run signoff/cse_top.toml --release` | SIGNOFF FAIL: 29 groups pass, `levels` fails because the tile is not signed off |
 | hand-off views | `make handoff` on the top-18 and tile-18 databases, `build/handoff/MANIFEST`; `make check-handoff` passed at SS and FF, every arc within 0.7 ps |
@@ -180,7 +171,7 @@ changes no function: the RTL is the frozen RTL of release 1.0.
 
 | item | value |
 |---|---|
-| commit | ca0dfad (the tree of both release runs and of every figure above; the documents were completed in the commits after it) |
+| commit | ca0dfad (the tree of both release runs; the documents were completed in the commits after it) |
 | `signoff run signoff/cse_tile.toml --release` | SIGNOFF FAIL: 27 groups pass, `mutants` fails at 25 of 30 against 26 |
 | `signoff run signoff/cse_top.toml --release` | SIGNOFF FAIL: 29 groups pass (`record` among them), `levels` fails because the tile is not signed off |
 | hand-off views | `make handoff` on the top-20 and tile-19 databases, `build/handoff/MANIFEST`; `make check-handoff` passed at SS and FF, every arc within 0.6 ps |
@@ -212,6 +203,42 @@ TT and 350 ps at FF, and the port arcs are in `doc/integration.rst`.
 Idle power rose by 0.2 mW (ratio 6.5% to 6.8%), most of it in the top's
 clock network, which now carries the balancing pads (4.11 to 4.32 mW of
 clock power at idle).
+
+### Release 1.3
+
+Release 1.3 hands over the views of tile-20 (equal to tile-19) and top-21,
+built from the RTL of commit 7449bf1. It changes function as that commit
+describes: the mends touch only restarts, static writes parsed behind a
+queued enable, and words in the link FIFOs at a reset. For integration the
+outline, the pins and the LEF abstract are unchanged, and the port arcs are
+in `doc/integration.rst`.
+
+| item | value |
+|---|---|
+| commit | 0eec3b1 (the tree of both release runs and of every figure above; the documents were completed in the commits after it) |
+| `signoff run signoff/cse_tile.toml --release` | SIGNOFF FAIL: 27 groups pass, `mutants` fails at 25 of 30 against 26 |
+| `signoff run signoff/cse_top.toml --release` | @@TOPRELEASE@@ |
+| hand-off views | `make handoff` on the top-21 and tile-20 databases, `build/handoff/MANIFEST`; `make check-handoff` passed at SS and FF, every arc within 0.6 ps |
+
+Release 1.3 is **not signed off**, for the same reason as the releases
+before it: the tile's mutant bar, and `levels` with it.
+
+| figure | release 1.2 (tile-19, top-20) | release 1.3 (tile-20, top-21) |
+|---|---|---|
+| top cells after synthesis | 32,987 | 33,161 |
+| top setup and hold at global route | +5.42, +7.98 ps | +4.11, -3.80 ps |
+| top setup at SS, signed off | +16.65 ps | +22.49 ps |
+| top hold at FF, signed off | +0.67 ps | +5.73 ps |
+| ECO on the routed top | 203 cells, 401 nets, one round | 55 cells, 110 nets, one round |
+| flat timing, setup at SS and hold at FF | +11.2, -4.4 ps | +11.2, +0.3 ps |
+| balancing pads in the clock tree, without a load | 248, 27 | 198, 0 |
+| worst change of a talking pair's skew, SS to FF (routed) | 22.6 ps | 53.0 ps |
+| port skew, clock slew at TT, data slew at SS (top) | 17.8, 52.6, 300.2 ps | 18.4, 49.4, 278.7 ps |
+| IR drop at the top, VDD and VSS | 0.603%, 0.699% | 0.643%, 0.718% |
+| top cell area, wire length | 5,722.7 um2, 266,743 um | 5,765.2 um2, 275,710 um |
+| top hold cells (routed) | 5,433 | 5,814 |
+| engine power full, partial, idle (TT) | 91.62, 18.69, 6.19 mW | 91.42, 18.46, 5.95 mW |
+| engine leakage at SS, TT, FF | 4.296, 0.452, 0.249 mW | 4.301, 0.452, 0.249 mW |
 
 ## Layout of the repository
 
@@ -249,6 +276,7 @@ make bench-tile       # the tile's own testbench, every case in tests/cases/tile
 make bench-faults     # each check of the tile testbench shown failing on a bad input
 make bench-reset-min  # the tile with one-cycle resets and writes from the first allowed cycle
 make bench-reset-min-faults  # each bad reset input that the run must catch
+make bench-link-rx    # the sample link FIFO across a fabric reset with 0 to 900 ps on the reset wire
 make gating-sim       # the tile testbench with a monitor on every clock gate
 make gating-faults    # each gate fault that the monitor must catch
 make checks           # scan shift, gating and SLVT shares, broadcast latency, flat timing, clock skew by group
@@ -257,6 +285,7 @@ make check-skew       # clock arrival by register group and the skew of every ta
 make check-skew-bad   # the skew report shown failing on arrivals with one clock sink missing
 make check-flat-timing-bad  # flat timing shown failing with one loaded net's parasitics left out
 make check-power      # idle, partial and full-load power (POWER_STAGE=routed for sign-off's files)
+make check-power-bad  # the power evaluation shown failing on a driver with loads and no parasitics
 make handoff          # GDS, LEF, Liberty (SS, FF), netlists, SPEF and SDC in build/handoff/
 make check-handoff    # the Liberty's port arcs against the flat engine, within 5 ps
 make check-handoff-bad  # the port-arc and LEF checks shown failing on edited views
