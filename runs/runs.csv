@@ -95,3 +95,5 @@ top-21,top,grt,4.11,0,-3.80,0,,68223,"no overflow; worst setup path into u_link_
 top-21,top,route,22.50,0,-4.64,,0,,"extracted, 0 router violations"
 top-21,top,eco,22.49,0,6.04,,0,,"ECO round 1: 55 cells, 110 nets, hold at its 6 ps margin; 5,814 hold cells routed"
 top-21,top,signoff,22.49,0,5.73,,0,83931,"signoff run --record: SIGNOFF OPEN, 28 pass, only levels open; mutants pass; cell area 5,765.2 um2, wire 275,710 um; flat timing setup +11.2 ps, hold +0.3 ps"
+tile-20,tile,release,11.15,0,2.84,,0,7490.2,"signoff run --release on 0eec3b1: SIGNOFF FAIL, 27 groups pass, mutants 25 of 30 (bar 26)"
+top-21,top,release,22.49,0,5.73,,0,83931,"signoff run --release on 0eec3b1: SIGNOFF FAIL, 29 groups pass (record among them), levels fails because the tile is not signed off"

@@ -217,7 +217,7 @@ in `doc/integration.rst`.
 |---|---|
 | commit | 0eec3b1 (the tree of both release runs and of every figure above; the documents were completed in the commits after it) |
 | `signoff run signoff/cse_tile.toml --release` | SIGNOFF FAIL: 27 groups pass, `mutants` fails at 25 of 30 against 26 |
-| `signoff run signoff/cse_top.toml --release` | @@TOPRELEASE@@ |
+| `signoff run signoff/cse_top.toml --release` | SIGNOFF FAIL: 29 groups pass (`record` among them), `levels` fails because the tile is not signed off |
 | hand-off views | `make handoff` on the top-21 and tile-20 databases, `build/handoff/MANIFEST`; `make check-handoff` passed at SS and FF, every arc within 0.6 ps |
 
 Release 1.3 is **not signed off**, for the same reason as the releases
