@@ -191,8 +191,9 @@ off, and after a fabric reset alone while the search is on. At a restart:
 * the staged static settings become active,
 * the sample index i is set to 0 at the first sample parsed after the restart
   point (a tagged write's tag, or the first sample after a fabric reset),
-  which never lies before the last fabric reset: an enable whose tag does
-  restarts at the first sample after that reset,
+  which never lies before the last fabric reset: an enable written before
+  that reset restarts at the first sample after it, and one written after it
+  restarts at its own tag, however many samples lie between,
 * the input power estimate is cleared,
 * both combiner tables and the refiner are cleared, and the period count is 0.
 

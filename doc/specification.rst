@@ -116,7 +116,10 @@ power estimate is the one taken when its last sample is written.
 Tags count samples from the core reset, while block positions count from the
 last restart. A block's last sample L is therefore compared with a tag as a
 stream count, that is its sample index plus the number of samples parsed
-before the restart point.
+before the restart point. Stream counts are 24 bits wide and wrap, which is
+safe because a write waits in the queue for at most the samples that the
+history holds. Whether an enable was written before the last fabric reset is
+told by its place in the queue, never by its tag.
 
 *Static* registers (period, bin shift, interval, its reciprocal and phase,
 window) are staged and take effect at the first restart whose enable comes

@@ -119,7 +119,7 @@ module cse_parser
   logic                        fabric_release;
   logic                        fabric_restart;
   logic [23:0]                 fabric_point;
-  logic signed [23:0]          enable_margin;
+  logic [QUEUE_INDEX_BITS:0]   entries_before_release;
   logic                        enable_push;
   logic                        enable_pop;
   logic [QUEUE_INDEX_BITS:0]   enables_waiting;
@@ -334,6 +334,7 @@ module cse_parser
       queue_read_pointer <= '0;
       enables_waiting <= '0;
       fabric_point <= '0;
+      entries_before_release <= '0;
       search_enable <= 1'b0;
       tile_mask <= 8'hFF;
       root_mask <= 3'h7;
@@ -346,8 +347,14 @@ module cse_parser
       queue_write_pointer <= queue_write_pointer + (QUEUE_INDEX_BITS + 1)'(queue_push);
       queue_read_pointer <= queue_read_pointer + (QUEUE_INDEX_BITS + 1)'(apply);
       enables_waiting <= enables_waiting + (QUEUE_INDEX_BITS + 1)'(enable_push) - (QUEUE_INDEX_BITS + 1)'(enable_pop);
+      // The release cycle neither pushes (the decoder still discards) nor
+      // applies, so the queue's fill at that cycle counts the entries
+      // written before the reset, and each apply takes the oldest of them.
       if (fabric_release) begin
         fabric_point <= sample_count;
+        entries_before_release <= queue_write_pointer - queue_read_pointer;
+      end else if (apply && entries_before_release != '0) begin
+        entries_before_release <= entries_before_release - (QUEUE_INDEX_BITS + 1)'(1);
       end
       restart <= restart_now;
       cfg_valid <= apply && head_code[3];
@@ -397,10 +404,6 @@ module cse_parser
     end
   end
 
-  // Samples parsed before a fabric reset are not one stream with those after
-  // it, so an enable queued before the reset restarts at the reset's point.
-  assign enable_margin = head_tag - fabric_point;
-
   assign active_enable = restart_now || !rst_n;
 
   cse_clock_gate u_active_gate (
@@ -420,9 +423,13 @@ module cse_parser
       interval_phase <= '0;
       window <= RESET_WINDOW;
     end else begin
+      // Samples parsed before a fabric reset are not one stream with those
+      // after it, so an enable written before the reset restarts at the
+      // reset's point. Queue order tells which enables those are, since
+      // sample counts wrap after 2^24 samples.
       if (fabric_restart) begin
         restart_point <= sample_count;
-      end else if (enable_margin < 0) begin
+      end else if (entries_before_release != '0) begin
         restart_point <= fabric_point;
       end else begin
         restart_point <= head_tag;
