@@ -74,10 +74,11 @@ ci-flow: tile-place tile-check tile-early
 	$(MAKE) top-check
 	signoff run signoff/cse_top.toml --early build/top/3_place.odb --out build/signoff/cse_top.early
 
-# The simulations' sign-off groups of both levels run beside the flow.
+# The simulations' sign-off groups of both levels and the long late-enable
+# run go beside the flow.
 ci:
 	$(MAKE) check-cases model-test reset-x bench-reset-min bench-reset-min-faults bench-link-rx
-	$(MAKE) -j3 --output-sync=target signoff-quick-tile signoff-quick-top ci-flow
+	$(MAKE) -j4 --output-sync=target signoff-quick-tile signoff-quick-top ci-flow bench-late-enable
 
 # Every level to GDS (the top through its timing ECO), the tile's views from
 # its routed database, the whole sign-off of each level, tile first, the own

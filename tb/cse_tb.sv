@@ -23,6 +23,10 @@ module cse_tb;
   localparam real STALL_LIMIT_NS = 100000.0;
   localparam int LINK_RESET_TRIALS = 16;
   localparam int AFC_RESET_TRIALS = 8;
+  localparam int LATE_FILLER_SAMPLES = 8453100;
+  localparam int FILLER_PACKET_SAMPLES = 4096;
+  localparam real WATCHDOG_NS = 6000000.0;
+  localparam real LATE_WATCHDOG_NS = 20000000.0;
 
   localparam int PACE_FULL = 0;
   localparam int PACE_BURST = 1;
@@ -1306,10 +1310,97 @@ module cse_tb;
     run_case("handoff");
   endtask
 
+  // Late enable
+  // The search stays off while more than 2^23 filler samples pass, with no
+  // fabric reset after power-up, and then a case writes its configuration and
+  // enables. The sample index restarts at the enable's own tag, so the case
+  // must give exactly its own reports and AFC words.
+
+  task automatic send_filler(input int samples);
+    logic [31:0] data;
+    int length;
+    int words;
+    int taken_before;
+
+    // No result or AFC word may come out
+    case_name = "filler";
+    result_index = 0;
+    result_limit = 0;
+    afc_index = 0;
+    afc_limit = 0;
+    taken_before = smp_words_taken;
+    data = shuffle(32'h1656_67B1 ^ 32'(seed));
+
+    post_word(SYNC_WORD, 1'b1, -1);
+    words = 1;
+    for (int left = samples; left > 0; left -= FILLER_PACKET_SAMPLES) begin
+      length = left < FILLER_PACKET_SAMPLES ? left : FILLER_PACKET_SAMPLES;
+      post_word(32'h0000_0000, 1'b0, -1);
+      for (int sample = 0; sample < length; sample++) begin
+        data = shuffle(data);
+        post_word(data, sample == length - 1, -1);
+      end
+      words += length + 1;
+    end
+
+    if (smp_words_taken - taken_before != words) begin
+      fail($sformatf("the sample link took %0d of %0d filler words", smp_words_taken - taken_before, words));
+    end
+    if (result_index != 0 || afc_index != 0) begin
+      fail($sformatf("%0d result and %0d AFC words came out with the search off", result_index, afc_index));
+    end
+    $display("filler: %0d samples in %0d words, all taken by %0.3f ns", samples, words, $realtime);
+  endtask
+
+  // Sample words ahead of the case's first SEARCH_EN = 1 write
+  function automatic int samples_before_enable();
+    int samples;
+    samples = 0;
+    for (int index = 0; index + 1 < stim_count; index++) begin
+      if (is_header(index) && !stim_mem[index][32] && stim_mem[index][31:28] == 4'd1 &&
+          stim_mem[index][23:16] == 8'h00 && stim_mem[index + 1][32] && stim_mem[index + 1][0]) begin
+        return samples;
+      end
+      if (stim_mem[index][33]) begin
+        samples++;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic test_late_enable();
+    int before_enable;
+    longint stream_count;
+    pace_mode = PACE_FULL;
+    send_filler(LATE_FILLER_SAMPLES);
+
+    set_labels(6, 2);
+    start_case("full");
+    before_enable = samples_before_enable();
+    if (before_enable < 0) begin
+      fail("the case has no SEARCH_EN = 1 write");
+    end
+    stream_count = longint'(LATE_FILLER_SAMPLES) + longint'(before_enable);
+    $display("search enable at stream count %0d (%0d filler samples and %0d of the case), 2^23 is %0d",
+             stream_count, LATE_FILLER_SAMPLES, before_enable, 1 << 23);
+    if (stream_count <= longint'(1 << 23)) begin
+      fail("the enable does not lie beyond 2^23 samples");
+    end
+    finish_case();
+  endtask
+
   // Watchdog
+  // The late_enable run alone gets a longer limit, because its filler takes
+  // about 17 ms at the link's full rate.
   initial begin : watchdog
-    #(6000000.0);
-    fail("watchdog: the run took over 6 ms of simulated time");
+    string name;
+    real limit_ns;
+    limit_ns = WATCHDOG_NS;
+    if ($value$plusargs("test=%s", name) && name == "late_enable") begin
+      limit_ns = LATE_WATCHDOG_NS;
+    end
+    #(limit_ns);
+    fail($sformatf("watchdog: the run took over %0.0f ms of simulated time", limit_ns / 1000000.0));
   end
 
   // Main sequence
@@ -1422,6 +1513,9 @@ module cse_tb;
       end
       "link_reset": begin
         test_link_reset();
+      end
+      "late_enable": begin
+        test_late_enable();
       end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));

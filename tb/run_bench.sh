@@ -5,8 +5,8 @@
 # Exits non-zero when the build fails or any run does not end in BENCH PASS.
 # DESIGN names the level (cse_top or cse_tile), whose design JSON gives the
 # RTL, the bench and its runs. OUT, JOBS and PERIOD_NS set the build folder,
-# the threads and the core period, and RTL_ROOT builds the RTL of another tree
-# (a copy with a fault).
+# the threads and the core period, RUN_TIMEOUT the seconds that one run may
+# take, and RTL_ROOT builds the RTL of another tree (a copy with a fault).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,6 +16,7 @@ design=${DESIGN:-cse_top}
 out=${OUT:-build/bench}
 jobs=${JOBS:-4}
 period_ns=${PERIOD_NS:-0.943}
+run_timeout=${RUN_TIMEOUT:-600}
 rtl_root=${RTL_ROOT:-.}
 
 # RTL, bench files, top and runs from the design's JSON
@@ -66,11 +67,15 @@ fi
 
 # One run: the last line before $finish must be BENCH PASS
 run_one() {
-  local args=$1 name log
+  local args=$1 name log rc=0
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
   log="$out/run.$name.log"
   # shellcheck disable=SC2086
-  timeout 600 "$out/obj/bench" +verilator+seed+1 $args "+period_ns=$period_ns" >"$log" 2>&1 || true
+  timeout "$run_timeout" "$out/obj/bench" +verilator+seed+1 $args "+period_ns=$period_ns" >"$log" 2>&1 || rc=$?
+  if [ "$rc" -eq 124 ]; then
+    echo "FAIL $name: killed after $run_timeout s"
+    return 1
+  fi
   local body verdict cpu
   body=$(sed '/^- .*Verilog \$finish/,$d' "$log" | grep -v '^FIGURE ' | grep -v '^\s*$' || true)
   verdict=$(echo "$body" | tail -1)
@@ -82,7 +87,7 @@ run_one() {
   echo "PASS $name ($cpu) $(grep '^FIGURE' "$log" | tr '\n' ' ')"
 }
 export -f run_one
-export out period_ns
+export out period_ns run_timeout
 
 status=0
 printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} >"$out/summary.txt" || status=1

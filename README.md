@@ -277,6 +277,7 @@ make bench-faults     # each check of the tile testbench shown failing on a bad 
 make bench-reset-min  # the tile with one-cycle resets and writes from the first allowed cycle
 make bench-reset-min-faults  # each bad reset input that the run must catch
 make bench-link-rx    # the sample link FIFO across a fabric reset with 0 to 900 ps on the reset wire
+make bench-late-enable  # the top's search enabled after 8,453,100 samples (beyond 2^23) with no fabric reset
 make gating-sim       # the tile testbench with a monitor on every clock gate
 make gating-faults    # each gate fault that the monitor must catch
 make checks           # scan shift, gating and SLVT shares, broadcast latency, flat timing, clock skew by group
