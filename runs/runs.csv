@@ -97,3 +97,11 @@ top-21,top,eco,22.49,0,6.04,,0,,"ECO round 1: 55 cells, 110 nets, hold at its 6 
 top-21,top,signoff,22.49,0,5.73,,0,83931,"signoff run --record: SIGNOFF OPEN, 28 pass, only levels open; mutants pass; cell area 5,765.2 um2, wire 275,710 um; flat timing setup +11.2 ps, hold +0.3 ps"
 tile-20,tile,release,11.15,0,2.84,,0,7490.2,"signoff run --release on 0eec3b1: SIGNOFF FAIL, 27 groups pass, mutants 25 of 30 (bar 26)"
 top-21,top,release,22.49,0,5.73,,0,83931,"signoff run --release on 0eec3b1: SIGNOFF FAIL, 29 groups pass (record among them), levels fails because the tile is not signed off"
+top-22,top,synth,,,,,,,"RTL of c1381a5 (restart point after a fabric reset told by queue order)"
+top-22,top,place,-3.61,-8.96,17.85,,,,"ideal clocks; floorplan and placement scripts of top-21"
+top-22,top,tree,-22.54,,8.00,,,,"tree-stage repair stopped at -22.54 ps on 53 endpoints of u_link_rx's read pointer; 197 balancing pads"
+top-22,top,grt,5.67,0,8.00,0,,68154,"no overflow; 237 hold buffers added"
+top-22,top,route,15.60,0,-2.89,,0,,"extracted, 0 router violations"
+top-22,top,eco,15.61,0,6.15,,0,,"ECO round 1: 150 cells, 288 nets, hold -2.44 ps extracted; round 2: 6 cells, 11 nets, hold +6.15 ps; 5,091 hold cells routed"
+top-22,top,signoff,15.61,0,5.08,,0,83931,"signoff run --record: SIGNOFF FAIL, 27 pass, rtl fails (818 of 7195 registers unmatched, ABC at -C 100 where top-21 ran -C 3000, machine loaded at 17 to 18 on 15 cores), levels open; cell area 5,707.0 um2, wire 271,632 um; flat timing setup +11.2 ps, hold -0.5 ps"
+tile-20,tile,signoff,11.15,0,2.84,,0,7490.2,"signoff run on c1381a5, layout of tile-20 kept: SIGNOFF OPEN, 27 pass, mutants 25 of 30 (bar 26)"

@@ -61,7 +61,7 @@ every figure through an SRAM is an estimate.
 ### RTL changes
 
 The RTL was frozen as of commit b08b5f6, and later changes need a reason
-from a report, the review or a failing test. Two have been made since.
+from a report, the review or a failing test. Three have been made since.
 Commit c06c70a moved the tile-to-tile scan links with their lockup latches
 and the chain-end registers into the top's RTL, so that RTL, synthesis and
 layout carry the same connections. Commit 7449bf1 mends four faults that
@@ -71,8 +71,14 @@ reaching the search that the enable starts, a queued enable restarting the
 search before a fabric reset, and link FIFO entries rewritten by one
 domain's reset while the other still read them. Each has a test in the top
 bench (runs `replica`, `reset_fab` and `reset_core`) or in `tb/link_rx`
-that fails on the RTL before it. The whole bench, the four-state reset run
-and the mutants ran again after each change.
+that fails on the RTL before it. Commit c1381a5 tells an enable written
+before the last fabric reset by its place in the configuration queue, where
+a signed 24-bit difference of sample counts had sent every enable from 2^23
+samples after that reset back to the reset's point, so that no block ran
+for another second of samples. The bench's `late_enable` run (`make
+bench-late-enable`) enables the search after 8,453,100 samples and fails on
+the RTL before it. The whole bench, the four-state reset run and the
+mutants ran again after each change.
 
 ### Open items
 
