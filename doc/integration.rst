@@ -21,8 +21,8 @@ Outline and pins
 =============  ====================  =======
 item           value                 run
 =============  ====================  =======
-outline        285.714 x 293.760 um  top-21
-area           83,931 um²            top-21
+outline        285.714 x 293.760 um  top-22
+area           83,931 um²            top-22
 tile outline   67.662 x 110.700 um   tile-20
 =============  ====================  =======
 
@@ -102,18 +102,19 @@ typical corner.
 =====  =====================  =========================  ========================
 rail   tile, limit 0.5%       top, limit 1.5%            engine (sum)
 =====  =====================  =========================  ========================
-VDD    0.127% (0.89 mV)       0.643% (4.50 mV)           0.77% (5.39 mV)
-VSS    0.119% (0.83 mV)       0.718% (5.02 mV)           0.84% (5.85 mV)
+VDD    0.127% (0.89 mV)       0.804% (5.63 mV)           0.93% (6.52 mV)
+VSS    0.119% (0.83 mV)       0.791% (5.54 mV)           0.91% (6.37 mV)
 =====  =====================  =========================  ========================
 
 The tile figures are from tile-20 (equal to tile-18's) and the top figures
-from top-21, with every tile at the 10.91 mW of the tile's own workload run.
+from top-22, with every tile at the 10.91 mW of the tile's own workload run.
 The sum adds the worst point of each level, so it is an upper bound. The
-top's worst ``VDD`` point is on a clock pad buffer in the spine
-(x = 59.5, y = 170.9 um), and its worst ``VSS`` point on another
-(x = 132.5, y = 167.4 um), not at a tile pin. Measured against the 0.63 V of
-the slow corner, the worst rail's 5.85 mV is 0.93%. The engine thus uses
-about 39% of its 2% on ``VDD`` and about 42% on ``VSS``. Every IR figure is an estimate, since the SRAMs draw a planning
+top's worst ``VDD`` point is on a clock buffer of the registers' tree in
+the spine (x = 99.1, y = 146.6 um), and its worst ``VSS`` point on that
+tree's root buffer (x = 132.8, y = 146.3 um), not at a tile pin. Measured
+against the 0.63 V of the slow corner, the worst rail's 6.52 mV is 1.03%.
+The engine thus uses about 47% of its 2% on ``VDD`` and about 46% on
+``VSS``. Every IR figure is an estimate, since the SRAMs draw a planning
 figure.
 
 Clocks
@@ -148,8 +149,8 @@ own, with a buffer at each tile's clock pin.
 ================  ==========  ==========  ==========  ======
 clock             SS          TT          FF          run
 ================  ==========  ==========  ==========  ======
-``core_clk``      594 ps      447 ps      363 ps      top-21
-``fab_clk``       143 ps      106 ps      84 ps       top-21
+``core_clk``      572 ps      429 ps      346 ps      top-22
+``fab_clk``       146 ps      108 ps      87 ps       top-22
 ================  ==========  ==========  ==========  ======
 
 Resets
@@ -236,21 +237,22 @@ between the tiles can cause no hold race. The latches add no shift cycle.
 =================  ==========  ===========  ==========  =========  ========
 chains             clock       tile chain   top flops   length     inverts
 =================  ==========  ===========  ==========  =========  ========
-0, 1               core_clk    591          422         2,786      yes
-2 to 7             core_clk    590          422         2,782      yes
+0, 1               core_clk    591          423         2,787      no
+2, 3               core_clk    590          423         2,783      no
+4 to 7             core_clk    590          422         2,782      yes
 8, 9               core_clk    591          422         2,786      yes
 10 to 15           core_clk    590          422         2,782      yes
 16                 fab_clk     --           368         368        no
 =================  ==========  ===========  ==========  =========  ========
 
-The lengths are those of the chain files of tile-20 and top-21, where a tile
+The lengths are those of the chain files of tile-20 and top-22, where a tile
 chain counts four times. Each tile chain is walked clock leaf by clock leaf
 (``runs/tile-18.rst``), which changes the order of its flops but not their
 number. ``make check-scan`` walked every chain in the routed netlists and
-then shifted patterns through all 17 (44,896 flops, tile-20 and top-21,
-tree of commit 0eec3b1). It found the order of the chain files, a lockup latch after
+then shifted patterns through all 17 (44,900 flops, tile-20 and top-22,
+tree of commit ce984be). It found the order of the chain files, a lockup latch after
 every tile, and these lengths and inversions. A load of the longest chain
-takes 2,786 cycles, 13.9 us at 200 MHz.
+takes 2,787 cycles, 13.9 us at 200 MHz.
 
 Hand-off files
 --------------
@@ -288,26 +290,26 @@ to all eight instances.
 
 ``make check-handoff`` compares every port arc of each Liberty with the same
 arc timed flat on the hand-off netlists and SPEF, and passes when they agree
-within 5 ps. On the views of run top-21 (written by ``make handoff`` from
-the databases of commit 0eec3b1) every arc agreed within 0.6 ps. The worst
+within 5 ps. On the views of run top-22 (written by ``make handoff`` from
+the databases of commit ce984be) every arc agreed within 0.6 ps. The worst
 arcs, taken from the flat timing:
 
 ============  ===============  =========  =========
 link          arc              SS (ps)    FF (ps)
 ============  ===============  =========  =========
-sample        setup            130.4      64.4
-sample        hold             76.0       53.3
-sample        clock to output  316.7      171.7
-result        setup            129.6      62.7
-result        hold             63.0       44.2
-result        clock to output  322.8      174.3
-AFC           setup            110.8      55.5
-AFC           hold             81.0       52.2
-AFC           clock to output  295.9      161.7
-scan          clock to output  703.1      430.3
+sample        setup            133.2      65.3
+sample        hold             81.2       56.0
+sample        clock to output  333.4      181.8
+result        setup            138.4      68.5
+result        hold             60.9       43.3
+result        clock to output  321.6      175.2
+AFC           setup            102.9      51.5
+AFC           hold             86.6       55.1
+AFC           clock to output  291.8      159.2
+scan          clock to output  696.1      422.6
 ============  ===============  =========  =========
 
-The core chains' ``scan_out`` clock-to-output at SS is 703.1 ps, most of
+The core chains' ``scan_out`` clock-to-output at SS is 696.1 ps, most of
 it the clock's insertion delay to ``chain_end``: its QN goes through the
 port inverter, placed halfway between the register and the pin, and the
 port buffer. At top-15 that inverter stood 216 um east of the pins, and the
@@ -317,29 +319,36 @@ arc in either view.
 Status
 ------
 
-The last whole sign-off runs were tile-20 and top-21 (tree of commit
-0eec3b1, RTL of commit 7449bf1), and both ended SIGNOFF OPEN. The tile
-passes every check but the mutant bar. The top passes 28 checks, among them
-setup and hold at every corner (+22.49 ps at SS, +5.73 ps at FF), clock slew
-(49.4 ps at TT against 60 ps), port skew (18.4 ps at SS against 47.2 ps),
-data slew (278.7 ps at SS against 320 ps), routing with no router violation, DRC (0 on the windows
-that sign-off reads, with the stock-class markers not judged), LVS, the IR
-drop above, crossings, ``rtl`` and ``equiv``, coverage, mutants (27 of 30)
-and the gate-level testbench. What stays open:
+The last whole sign-off runs were tile-20 and top-22 (tree of commit
+ce984be, RTL of commit c1381a5). The tile ended SIGNOFF OPEN and passes
+every check but the mutant bar. The top's release run passes 29 checks,
+among them setup and hold at every corner (+15.61 ps at SS, +5.08 ps at
+FF), clock slew (50.0 ps at TT against 60 ps), port skew (10.9 ps at SS
+against 47.2 ps), data slew (288.9 ps at SS against 320 ps), routing with no
+router violation, DRC (0 on the windows that sign-off reads, with the
+stock-class markers not judged), LVS, the IR drop above, crossings, ``rtl``
+and ``equiv``, coverage, mutants (27 of 30) and the gate-level testbench.
+What stays open:
 
 ==========================================================  =======================================  =======
 item                                                        figure                                   run
 ==========================================================  =======================================  =======
 tile mutants                                                25 of 30 caught against 26               tile-20
-levels (the top judged with its tiles)                      open while the tile is OPEN              top-21
+levels (the top judged with its tiles)                      open while the tile is OPEN              top-22
+flat timing, hold at FF                                     -0.5 ps on 3 paths out of tile 5         top-22
 ==========================================================  =======================================  =======
+
+The flat hold miss lies on paths from tile 5's candidate FIFO into
+``u_cand_arb``, where the top's own run with the tile's FF view reads
++6.63 ps. The integrator's flat analysis should take the tile's netlist and
+parasitics, not its Liberty view, on these paths.
 
 LVS traces the metal and vias to the cells' pins, since ASAP7 has no LVS
 deck. The testbench checks the combiner and AFC results against the
 reference model bit for bit, and all 24 of its gate-level runs pass on the
-routed netlists (``gatesim``, top-21). The top's own cells are twice the
+routed netlists (``gatesim``, top-22). The top's own cells are twice the
 first estimate (see the specification under *Cells and flops*). Its clock
-tree is balanced by register group (``runs/top-19.rst``), with 198 small
-delay buffers in front of early groups (top-21) and one chain of six for the tiles'
+tree is balanced by register group (``runs/top-19.rst``), with 197 small
+delay buffers in front of early groups (top-22) and one chain of six for the tiles'
 insertion delay, in place of release 1.1's 170 delay buffers. Power, clock
 gating and the SLVT share are recorded in ``doc/power.rst``.

@@ -10,7 +10,7 @@ partial at most 30%. The same layouts give the clock-gating share (at least
 90% of flops behind a gate) and the SLVT share (at most 28% of cells).
 
 All figures rest on the routed tile of run tile-20 (equal to tile-18) and the
-routed top of run top-21 after its ECO.
+routed top of run top-22 after its ECO.
 Each figure appears once, in the tables, so that a rebuilt layout changes
 one place.
 
@@ -21,9 +21,9 @@ Measurement
 item                   value
 =====================  ===========================================================
 command                ``make check-power POWER_STAGE=routed``, tree of commit
-                       0eec3b1
+                       ce984be
 netlists, parasitics   ``layout/final.v`` and ``parasitics/TT.spef`` written by the
-                       sign-off runs of tile-20 and top-21
+                       sign-off runs of tile-20 and top-22
 corner                 TT, 0.70 V, 25 C, ``core_clk`` 0.943 ns, ``fab_clk`` 2.0 ns
 activity               gate-level run of the top netlist with the tile netlist in
                        all eight places, SAIF over the window, seed 1
@@ -54,12 +54,12 @@ Results
 ==========  ==========  ========  ========  =============  ===============  ========
 load        engine      top       tiles     clock network  share of full    limit
 ==========  ==========  ========  ========  =============  ===============  ========
-full        91.42 mW    5.10 mW   86.33 mW  22.44 mW       100%
-partial     18.46 mW    4.29 mW   14.17 mW  7.01 mW        20.2%            30%
-idle        5.95 mW     2.90 mW   3.05 mW   4.08 mW        6.5%             15%
+full        91.40 mW    5.07 mW   86.33 mW  22.42 mW       100%
+partial     18.47 mW    4.31 mW   14.17 mW  6.99 mW        20.2%            30%
+idle        5.93 mW     2.88 mW   3.05 mW   4.06 mW        6.5%             15%
 ==========  ==========  ========  ========  =============  ===============  ========
 
-Both ratios pass. Leakage at TT is 0.45 to 0.57 mW, depending on the load's
+Both ratios pass. Leakage at TT is 0.45 to 0.56 mW, depending on the load's
 signal states (see *Leakage* below for the corners). The clock network
 (the trees of both levels and the clock gates) is a quarter of full-load
 power and two thirds of idle power.
@@ -83,9 +83,9 @@ full rate whatever the root mask, and only the lanes drop to one root.
 
 The partial ratio holds only while the top's own power with the search off
 stays below one tile's full-load power, since six tiles and two roots are
-gated and the top is not. The check compares the two: 2.90 mW against
+gated and the top is not. The check compares the two: 2.88 mW against
 10.79 mW for the mean tile, which passes. The top's clock network carries
-the 198 delay buffers of the group balancing (``runs/top-19.rst``).
+the 197 delay buffers of the group balancing (``runs/top-19.rst``).
 
 The tile's own sign-off run gives 10.91 mW at TT on its own testbench's
 workload (tile-20), which agrees with the tiles in the engine run.
@@ -94,14 +94,14 @@ Clock gating
 ------------
 
 ``make check-gating`` counts the flops with a clock gate between them and
-the clock port, on the routed netlists (tree of commit 0eec3b1).
+the clock port, on the routed netlists (tree of commit ce984be).
 
 ==================  =======  =======  =======  ======  =============
 level               flops    gated    ungated  share   layout
 ==================  =======  =======  =======  ======  =============
 tile                4,722    4,640    82       98.3%   tile-20
-top                 7,120    6,804    316      95.6%   top-21
-engine (8 tiles)    44,896   43,924   972      97.8%   tile-20, top-21
+top                 7,124    6,808    316      95.6%   top-22
+engine (8 tiles)    44,900   43,928   972      97.8%   tile-20, top-22
 ==================  =======  =======  =======  ======  =============
 
 The tile's 82 ungated flops are the ``cfg_`` port registers and
@@ -116,14 +116,14 @@ SLVT share
 ----------
 
 ``make check-slvt`` counts the standard cells of each Vt on the routed
-netlists, leaving out taps, fill and decaps (tree of commit 0eec3b1).
+netlists, leaving out taps, fill and decaps (tree of commit ce984be).
 
 ==================  =======  =======  =====  ======  ===============
 level               cells    LVT      SLVT   share   layout
 ==================  =======  =======  =====  ======  ===============
 tile                32,241   31,920   321    1.0%    tile-20
-top                 40,269   39,838   431    1.1%    top-21
-engine (8 tiles)    298,197  295,198  2,999  1.0%    tile-20, top-21
+top                 39,248   38,937   311    0.8%    top-22
+engine (8 tiles)    297,176  294,297  2,879  1.0%    tile-20, top-22
 ==================  =======  =======  =====  ======  ===============
 
 Both levels are synthesized on LVT alone, so every SLVT cell comes from
@@ -142,9 +142,9 @@ probabilities. Each corner is read in a session of its own.
 ==========================  ==========  ==========  ==========  =============
 corner                      engine      top         tiles       one tile
 ==========================  ==========  ==========  ==========  =============
-SS (0.63 V, 100 C)          4.301 mW    0.608 mW    3.694 mW    0.462 mW
-TT (0.70 V, 25 C)           0.452 mW    0.065 mW    0.388 mW    0.049 mW
-FF (0.77 V, 0 C)            0.249 mW    0.036 mW    0.213 mW    0.027 mW
+SS (0.63 V, 100 C)          4.286 mW    0.592 mW    3.694 mW    0.462 mW
+TT (0.70 V, 25 C)           0.450 mW    0.063 mW    0.388 mW    0.049 mW
+FF (0.77 V, 0 C)            0.248 mW    0.035 mW    0.213 mW    0.027 mW
 ==========================  ==========  ==========  ==========  =============
 
 At SS the die is hot, and leakage is 9.5 times that at TT, or 4.7% of the

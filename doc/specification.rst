@@ -930,7 +930,7 @@ levels, and the flow stitches the chains to them. The tile ties ``scan_out``
 low in its RTL. The top's ``scan_out`` pins are the chain outputs, and their
 value in functional mode is free. At 200 MHz a load of the longest chain takes
 about 13 us. The built chains hold 590 or 591 flops in a tile (tile-10),
-2,782 to 2,786 on the top's core chains and 368 on the fabric chain (top-21),
+2,782 to 2,787 on the top's core chains and 368 on the fabric chain (top-22),
 and the integration notes list each.
 
 Budgets
@@ -1001,13 +1001,13 @@ fill and decaps.
 level                  plan      synthesis     placed and routed   run
 =====================  ========  ============  ==================  ==============
 tile                   26,000    31,078        32,241              tile-20
-top, own cells         16,000    33,161        40,269              top-21
-engine                 224,000   281,785       298,197             tile-20, top-21
+top, own cells         16,000    33,048        39,248              top-22
+engine                 224,000   281,672       297,176             tile-20, top-22
 =====================  ========  ============  ==================  ==============
 
 The routed tile adds 627 hold buffers, most of them on scan inputs. The
-routed top adds 7,108 cells to its synthesis: 5,814 hold buffers, the clock
-tree with its 198 balancing buffers, and repair buffers, while placement
+routed top adds 6,200 cells to its synthesis: 5,091 hold buffers, the clock
+tree with its 197 balancing buffers, and repair buffers, while placement
 first removes the synthesis buffers and sizes its own. The
 64 scan lockup latches are in the RTL from top-14 on, so synthesis counts
 them. The unit tables below come from the synthesis of top-13 (32,441

@@ -105,3 +105,5 @@ top-22,top,route,15.60,0,-2.89,,0,,"extracted, 0 router violations"
 top-22,top,eco,15.61,0,6.15,,0,,"ECO round 1: 150 cells, 288 nets, hold -2.44 ps extracted; round 2: 6 cells, 11 nets, hold +6.15 ps; 5,091 hold cells routed"
 top-22,top,signoff,15.61,0,5.08,,0,83931,"signoff run --record: SIGNOFF FAIL, 27 pass, rtl fails (818 of 7195 registers unmatched, ABC at -C 100 where top-21 ran -C 3000, machine loaded at 17 to 18 on 15 cores), levels open; cell area 5,707.0 um2, wire 271,632 um; flat timing setup +11.2 ps, hold -0.5 ps"
 tile-20,tile,signoff,11.15,0,2.84,,0,7490.2,"signoff run on c1381a5, layout of tile-20 kept: SIGNOFF OPEN, 27 pass, mutants 25 of 30 (bar 26)"
+tile-20,tile,release,11.15,0,2.84,,0,7490.2,"signoff run --release on ce984be: SIGNOFF FAIL, 27 groups pass, mutants 25 of 30 (bar 26)"
+top-22,top,release,15.61,0,5.08,,0,83931,"signoff run --release on ce984be, machine unloaded: SIGNOFF FAIL, 29 groups pass (rtl and record among them: rtl 7 of 7 at -C 3000, 2,400 s), levels fails because the tile is not signed off"

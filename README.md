@@ -14,45 +14,49 @@ and everything visible at the ports in [doc/interface.rst](doc/interface.rst).
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS from
-`make`. The last whole sign-off runs are tile-20 and top-21, on the tree of
-commit 0eec3b1, which is also the tree of release 1.3. The RTL is that of
-commit 7449bf1, which mends four faults of restarts and link resets
-(`runs/top-21.rst`). Their `build/` started empty, so the tile (equal to
-tile-19 in every figure) and the top were rebuilt from the committed
-scripts.
+`make`. The last whole sign-off runs are tile-20 and top-22, on the tree of
+commit ce984be, which is also the tree of release 1.4. The RTL is that of
+commit c1381a5, which decides by queue order whether an enable was written
+before the last fabric reset (`runs/top-22.rst`). The top was rebuilt from
+synthesis for it, and the tile, whose RTL and scripts did not change, kept
+its layout of tile-20.
 
 * `cse_tile`: SIGNOFF OPEN (run tile-20). Every check passes except the
   mutant bar, 25 of 30 caught against 26.
-* `cse_top`: SIGNOFF OPEN (run top-21). 28 checks pass, among them setup
-  (+22.49 ps at SS), hold (+5.73 ps at FF), clock slew and port skew, the
-  comparison with the RTL (`rtl`) and with synthesis (`equiv`), crossings,
-  DRC, LVS, IR drop, routing, the testbench on RTL and netlists, coverage
-  and the mutants (27 of 30). Only `levels` is open, because the tile is.
-* Own checks on tile-20 and top-21: scan shift through all 17 chains, clock
+* `cse_top`: the release run on top-22 ends SIGNOFF FAIL with 29 checks
+  passing and only `levels` failing, because the tile is not signed off.
+  It passes setup (+15.61 ps at SS), hold (+5.08 ps at FF), clock slew and
+  port skew, the comparisons with the RTL (`rtl`) and with synthesis
+  (`equiv`), crossings, DRC, LVS, IR drop, routing, the testbench on RTL
+  and netlists, coverage and the mutants (27 of 30). The recorded run on
+  the same tree and layout failed `rtl` while the machine was overloaded
+  (see the open items).
+* Own checks on tile-20 and top-22: scan shift through all 17 chains, clock
   gating, SLVT share, broadcast latency, the clock skew by register group,
-  flat timing, the hand-off port arcs and the power ratios pass.
+  the hand-off port arcs and the power ratios pass. Flat timing misses hold
+  at FF by 0.5 ps on three paths out of tile 5's candidate FIFO.
 
 ### Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup at SS, 0.63 V, 100 C | slack >= 0 at 0.943 ns | tile +11.15 ps, top +22.49 ps | tile-20, top-21, 0eec3b1 |
-| core clock hold at FF | slack >= 0 | tile +2.84 ps, top +5.73 ps | tile-20, top-21, 0eec3b1 |
-| fabric clock and scan shift (500 MHz, 200 MHz) | slack >= 0 | every setup and hold check met | top-21, 0eec3b1 |
-| port skew at the core port registers, SS | 47.2 ps | 18.4 ps (top), 15.3 ps (tile) | top-21, tile-20, 0eec3b1 |
-| clock slew at TT | 60 ps | tile 36.9 ps, top 49.4 ps | tile-20, top-21, 0eec3b1 |
-| data slew at SS | 320 ps | top 278.7 ps | top-21, 0eec3b1 |
-| static IR drop per rail (tile 0.5%, top 1.5%) | 2% | VDD 0.127% + 0.643%, VSS 0.119% + 0.718% | tile-20, top-21, 0eec3b1 |
-| SLVT share | 28% | 1.0% of the engine's cells | `make checks` on top-21, 0eec3b1 |
-| clock gating | 90% of flops | 97.8% of the engine's flops | `make checks` on top-21, 0eec3b1 |
-| broadcast latency | 7 cycles in every tile | 7 in all 8 tiles | `make checks` on top-21, 0eec3b1 |
-| idle power | 15% of full load | 6.5% (5.95 of 91.42 mW) | `make check-power` on top-21, 0eec3b1 |
-| partial-load power | 30% of full load | 20.2% (18.46 mW) | `make check-power` on top-21, 0eec3b1 |
-| throughput at 7.68 Msps | 138 cycles a position | 116 cycles (engine and tile benches) | top-21, tile-20 |
-| plain channels between tiles | 10 um | 5.01 um | top-21 |
+| core clock setup at SS, 0.63 V, 100 C | slack >= 0 at 0.943 ns | tile +11.15 ps, top +15.61 ps | tile-20, top-22, ce984be |
+| core clock hold at FF | slack >= 0 | tile +2.84 ps, top +5.08 ps (flat timing -0.5 ps) | tile-20, top-22, ce984be |
+| fabric clock and scan shift (500 MHz, 200 MHz) | slack >= 0 | every setup and hold check met | top-22, ce984be |
+| port skew at the core port registers, SS | 47.2 ps | 10.9 ps (top), 15.3 ps (tile) | top-22, tile-20, ce984be |
+| clock slew at TT | 60 ps | tile 36.9 ps, top 50.0 ps | tile-20, top-22, ce984be |
+| data slew at SS | 320 ps | top 288.9 ps | top-22, ce984be |
+| static IR drop per rail (tile 0.5%, top 1.5%) | 2% | VDD 0.127% + 0.804%, VSS 0.119% + 0.791% | tile-20, top-22, ce984be |
+| SLVT share | 28% | 1.0% of the engine's cells | `make checks` on top-22, ce984be |
+| clock gating | 90% of flops | 97.8% of the engine's flops | `make checks` on top-22, ce984be |
+| broadcast latency | 7 cycles in every tile | 7 in all 8 tiles | `make checks` on top-22, ce984be |
+| idle power | 15% of full load | 6.5% (5.93 of 91.40 mW) | `make check-power` on top-22, ce984be |
+| partial-load power | 30% of full load | 20.2% (18.47 mW) | `make check-power` on top-22, ce984be |
+| throughput at 7.68 Msps | 138 cycles a position | 116 cycles (engine and tile benches) | top-22, tile-20 |
+| plain channels between tiles | 10 um | 5.01 um | top-22 |
 | tile starting utilization | 62% | 62% at the floorplan | tile-20 |
-| cells | 26,000 a tile, 16,000 in the top (estimates) | 31,078 and 33,161 after synthesis | tile-20, top-21 |
-| combiner and AFC results against the model | bit for bit | 24 of 24 gate-level runs pass | top-21, 0eec3b1 |
+| cells | 26,000 a tile, 16,000 in the top (estimates) | 31,078 and 33,048 after synthesis | tile-20, top-22 |
+| combiner and AFC results against the model | bit for bit | 24 of 24 gate-level runs pass | top-22, ce984be |
 
 Power is standard-cell power at TT on routed parasitics; leakage at SS, TT
 and FF is in `doc/power.rst`. The SRAMs have only a typical timing view, so
@@ -85,31 +89,60 @@ mutants ran again after each change.
 * Tile mutants: 25 of 30 caught against 26, by the tile's own testbench,
   which compares every candidate beat with the model (run mutants-15). None
   of the five survivors changes what the tile's ports show under inputs
-  that the interface allows. This is the one row in `signoff/pending`.
+  that the interface allows. This row and flat timing are the two in
+  `signoff/pending`.
 * `levels`: the top is judged with its tile, so it stays open while the
-  tile's mutant bar is missed (top-21).
-* Flat timing across the hierarchy (`make check-flat-timing`, top-21 with
-  tile-20) meets hold at FF by +0.3 ps on a tile's candidate FIFO into
-  `u_cand_arb`, where the top's own sign-off reads +5.73 ps: the tile's FF
-  view hides about 5.4 ps, which the ECO's 6 ps hold margin covers with
-  little to spare. Its setup at SS is +11.2 ps.
-* One group of registers, those behind the combiner's compare gate, arrives
-  65 ps after the other groups at SS at the tree stage (667.3 ps against
-  580 to 625 ps) and 70 ps after them routed, although the balancing's last
-  round put every group within 25 ps. Against the decide gate's registers
-  its skew then changes by 53.0 ps from SS to FF (43.7 ps at the tree stage;
-  top-20's worst pair changed by 22.6 ps). Timing is met on those paths at
-  both corners. The cause, somewhere between the balancing and the end of
-  the tree stage, was not found in this run.
+  tile's mutant bar is missed (top-22).
+* `rtl` in the recorded run of top-22 left 818 of 7,195 registers
+  unmatched, beginning at registers that synthesis merged (`tile_rst_n`,
+  the top bits of the link FIFOs' Gray pointers). That run shared the
+  machine with the own checks and a CI run (17 to 18 jobs on 15 cores), and
+  its proofs had reached only a conflict limit of 100 when the group ended
+  after 3,903 s. The release run on the same tree and layout, on an
+  unloaded machine, proved them at a limit of 3,000 and passed `rtl` (7 of
+  7 items, 2,400 s), with 28 registers left to its random runs. A sign-off
+  run needs the machine to itself.
+* Flat timing across the hierarchy (`make check-flat-timing`, top-22 with
+  tile-20) misses hold at FF by 0.5 ps on three paths from tile 5's
+  candidate FIFO into `u_cand_arb`, where the top's own sign-off reads
+  +6.63 ps. The tile's FF view hides 7.1 ps there, more than the ECO's 6 ps
+  hold margin covers. Flat setup at SS is +11.2 ps. The ECO has no input
+  from flat timing yet, so the miss was not mended on the routed top.
+* The top's ECO needed two rounds in top-22: the first (150 cells) mended
+  the routed top's hold misses in its own estimate, but once routed and
+  extracted a scan input read -2.44 ps, and the second (6 cells) ended at
+  +6.15 ps.
+* The tree stage's setup repair stopped at -22.54 ps on the path from the
+  history's write state through the parser's `rx_ready` into `u_link_rx`'s
+  read pointer (top-21: +9.14 ps). Global route met setup after its repair
+  and the routed top has +15.61 ps.
+* The registers behind the combiner's compare gate, 65 to 70 ps late in
+  top-21, are within the other groups in top-22 (604.8 ps at SS at the tree
+  stage against 592.7 to 631.3 ps), and no pair's skew changes by more than
+  25.6 ps from SS to FF at the tree stage or 32.1 ps routed (one pair over
+  30 ps, the refiner's adopt and format gates). Why top-21 differed was not
+  traced.
 * Repeatability: the global-route stage repeats exactly from the same tree
   database, and the mirroring step runs in a session of its own and repeats
   (`runs/top-19.rst`). The top after placement was built once for this RTL
-  (top-21), so the README's top figures rest on one run of the flow.
+  (top-22), so the README's top figures rest on one run of the flow.
 * The top has twice its planned cells (the candidate buffers and the
   refiner are the bulk).
-* The bench runs take 70 to 80 s of CPU in all, over the 40 s that sign-off
-  names as the point where its gate-level and mutant runs slow down; the
-  restart and link-reset tests added about 25 s.
+* The bench's `late_enable` run covers an enable 2^23 samples after
+  power-up with no fabric reset. A fabric reset followed by more than 2^23
+  samples, an enable queued before a fabric reset late in a long stream,
+  and a stream count that wraps past 2^24 are not simulated (the last would
+  need about 34 ms of simulated time). The other comparisons of stream
+  counts (`head_margin` and the history's distances) hold because a write
+  waits at most for the samples that the history holds, which no test
+  checks beyond 2^24.
+* The 12 bench runs of the design take 75 s of CPU in all (c1381a5), over
+  the 40 s that sign-off names as the point where its gate-level and
+  mutant runs slow down.
+* The `late_enable` run takes about 13 minutes of CPU for its 17 ms, and it
+  runs beside the sign-off groups in `make ci`. A local `.ci/run` on a
+  clean clone of ef7a737 took 29 minutes with a layout sign-off running on
+  the same machine.
 
 ### Release 1.0
 
@@ -221,13 +254,15 @@ in `doc/integration.rst`.
 
 | item | value |
 |---|---|
-| commit | 0eec3b1 (the tree of both release runs and of every figure above; the documents were completed in the commits after it) |
+| commit | 0eec3b1 (the tree of both release runs; the documents were completed in the commits after it) |
 | `signoff run signoff/cse_tile.toml --release` | SIGNOFF FAIL: 27 groups pass, `mutants` fails at 25 of 30 against 26 |
 | `signoff run signoff/cse_top.toml --release` | SIGNOFF FAIL: 29 groups pass (`record` among them), `levels` fails because the tile is not signed off |
 | hand-off views | `make handoff` on the top-21 and tile-20 databases, `build/handoff/MANIFEST`; `make check-handoff` passed at SS and FF, every arc within 0.6 ps |
 
 Release 1.3 is **not signed off**, for the same reason as the releases
-before it: the tile's mutant bar, and `levels` with it.
+before it: the tile's mutant bar, and `levels` with it. Its RTL restarts
+every enable from 2^23 samples after the last fabric reset at that reset's
+point, which commit c1381a5 mends, and release 1.4 below replaces it.
 
 | figure | release 1.2 (tile-19, top-20) | release 1.3 (tile-20, top-21) |
 |---|---|---|
@@ -245,6 +280,44 @@ before it: the tile's mutant bar, and `levels` with it.
 | top hold cells (routed) | 5,433 | 5,814 |
 | engine power full, partial, idle (TT) | 91.62, 18.69, 6.19 mW | 91.42, 18.46, 5.95 mW |
 | engine leakage at SS, TT, FF | 4.296, 0.452, 0.249 mW | 4.301, 0.452, 0.249 mW |
+
+### Release 1.4
+
+Release 1.4 hands over the views of tile-20 and top-22, built from the RTL
+of commit c1381a5. It changes function as that commit describes: an enable
+written before the last fabric reset is found by its place in the
+configuration queue, so an enable 2^23 samples or more after that reset
+starts the search at its own tag. For integration the outline, the pins and
+the LEF abstract are unchanged, and the port arcs are in
+`doc/integration.rst`.
+
+| item | value |
+|---|---|
+| commit | ce984be (the tree of both release runs and of every figure above; the documents were completed in the commits after it) |
+| `signoff run signoff/cse_tile.toml --release` | SIGNOFF FAIL: 27 groups pass, `mutants` fails at 25 of 30 against 26 |
+| `signoff run signoff/cse_top.toml --release` | SIGNOFF FAIL: 29 groups pass (`rtl` and `record` among them), `levels` fails because the tile is not signed off |
+| hand-off views | `make handoff` on the top-22 and tile-20 databases, `build/handoff/MANIFEST`; `make check-handoff` passed at SS and FF, every arc within 0.6 ps |
+
+Release 1.4 is **not signed off**: the tile's mutant bar and `levels` with
+it stay open as before, and flat timing misses hold by 0.5 ps (see the open
+items).
+
+| figure | release 1.3 (tile-20, top-21) | release 1.4 (tile-20, top-22) |
+|---|---|---|
+| top cells after synthesis | 33,161 | 33,048 |
+| top setup and hold at global route | +4.11, -3.80 ps | +5.67, +8.00 ps |
+| top setup at SS, signed off | +22.49 ps | +15.61 ps |
+| top hold at FF, signed off | +5.73 ps | +5.08 ps |
+| ECO on the routed top | 55 cells, 110 nets, one round | 156 cells, 299 nets, two rounds |
+| flat timing, setup at SS and hold at FF | +11.2, +0.3 ps | +11.2, -0.5 ps |
+| balancing pads in the clock tree | 198 | 197 |
+| worst change of a talking pair's skew, SS to FF (routed) | 53.0 ps | 32.1 ps |
+| port skew, clock slew at TT, data slew at SS (top) | 18.4, 49.4, 278.7 ps | 10.9, 50.0, 288.9 ps |
+| IR drop at the top, VDD and VSS | 0.643%, 0.718% | 0.804%, 0.791% |
+| top cell area, wire length | 5,765.2 um2, 275,710 um | 5,707.0 um2, 271,632 um |
+| top hold cells (routed) | 5,814 | 5,091 |
+| engine power full, partial, idle (TT) | 91.42, 18.46, 5.95 mW | 91.40, 18.47, 5.93 mW |
+| engine leakage at SS, TT, FF | 4.301, 0.452, 0.249 mW | 4.286, 0.450, 0.248 mW |
 
 ## Layout of the repository
 
