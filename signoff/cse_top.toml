@@ -25,7 +25,7 @@ name = "fakeram_256x64"
 name = "cse_tile"
 lef = "build/tile/cse_tile.lef"
 gds = "build/tile/6_final.gds"
-lib = { slow = "build/tile/cse_tile_ss.lib", typical = "build/tile/cse_tile_tt.lib", fast = "build/tile/cse_tile_ff.lib" }
+lib = { slow = "build/tile/cse_tile_ss.lib", typical = "build/tile/cse_tile_tt.lib", fast = "build/tile/cse_tile_ff_hold.lib" }
 
 # Scan chain ends in functional mode: timed like the tile's ports, at 40% of
 # the core period, since the locked budgets name only the links.

@@ -25,6 +25,13 @@ if {$round == 1} {
 } else {
   set eco_input $build/5_3_eco_r[expr {$round - 1}]
 }
+# The top's ECO reads the tile's hold view at the fast corner, whose outputs
+# switch at their earliest arrival. The stages before it keep the fast view,
+# which gives each tile output its latest arrival and so reads hold on paths
+# out of a tile up to 11.5 ps better than flat timing (tile-20).
+if {$level eq "top"} {
+  dict set macro_libs FF [concat $top_sram_libs build/tile/cse_tile_ff_hold.lib]
+}
 load_stage $eco_input.odb
 read_spef -corner ss $eco_input.spef
 read_spef -corner ff $eco_input.spef
@@ -105,6 +112,89 @@ proc cell_state {} {
   return $state
 }
 
+# Hold endpoints under the margin on the extracted parasitics, each with the
+# nets of its path
+proc hold_targets {} {
+  global eco_hold_margin
+  set targets {}
+  foreach path [find_timing_paths -path_delay min -corner ff -slack_max $eco_hold_margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    lappend targets [list [get_full_name $pin] [get_property $path slack] [path_nets $path]]
+  }
+  return $targets
+}
+
+proc path_nets {path} {
+  set nets {}
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    dict set nets $name [net_pins [get_pins -quiet $name]]
+  }
+  return $nets
+}
+
+proc path_untouched {nets} {
+  dict for {name pins} $nets {
+    if {[net_pins [get_pins -quiet $name]] ne $pins} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc net_pins {pin} {
+  if {$pin eq ""} {
+    return {}
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return {}
+  }
+  return [lsort [lmap net_pin [get_pins -quiet -of_objects $net] {get_full_name $net_pin}]]
+}
+
+# Delay cells where the hold repair left a target's path as it was
+# repair_timing times the nets around its moves on estimated parasitics, and
+# an estimate can read hold as met on a net that it never changed. In top-23
+# the net from tile 3's cand_data[2] carried 7.0 fF of wire once extracted
+# and 11.3 fF in the estimate, the tile's output then read 9 ps later, and the
+# endpoint went from -1.03 to -2.36 ps over two rounds that left its path
+# alone. Such a target gets the smallest delay cell whose early FF delay
+# (10 ps input slew, 1.44 fF) covers its miss of the margin, placed at the
+# endpoint, provided the path keeps 100 ps of setup slack at SS.
+proc delay_untouched_targets {round targets} {
+  global eco_hold_margin
+  set delays {HB1xp67_ASAP7_75t_L 14.4 HB2xp67_ASAP7_75t_L 20.2 HB3xp67_ASAP7_75t_L 26.4 HB4xp67_ASAP7_75t_L 33.3}
+  set index 0
+  foreach target $targets {
+    lassign $target name slack nets
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || ![path_untouched $nets]} {
+      continue
+    }
+    set setup_paths [find_timing_paths -path_delay max -corner ss -to $pin]
+    set setup_slack [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+    if {$setup_slack < 100} {
+      puts [format "eco: round %d leaves %s at %.2f ps, setup slack %.2f ps" $round $name $slack $setup_slack]
+      continue
+    }
+    set need [expr {$eco_hold_margin - $slack}]
+    set cell HB4xp67_ASAP7_75t_L
+    foreach {candidate delay} $delays {
+      if {$delay >= $need} {
+        set cell $candidate
+        break
+      }
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_${round}_$index \
+      -net_name eco_hold_net_${round}_$index
+    puts [format "eco: round %d, %s at %s, %.2f ps extracted, its path left alone by the repair" \
+      $round $cell $name $slack]
+    incr index
+  }
+}
+
 # One round: repair at SS and FF on the parasitics in hand, legalize the new
 # and resized cells only, and route again the nets that they touch. Hold
 # repair is held to the setup margin as well. New nets have only estimated
@@ -124,6 +214,7 @@ proc eco_round {round slow_pins} {
   }
   global_route -start_incremental
   split_clock_sinks $slow_pins
+  set hold_targets [hold_targets]
 
   # scan_en is freed for the repair, as in the earlier stages.
   unset_case_analysis [get_ports scan_en]
@@ -131,6 +222,7 @@ proc eco_round {round slow_pins} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin -verbose
+  delay_untouched_targets $round $hold_targets
   set_dont_use [get_lib_cells $hold_cells]
 
   # Only new and resized cells move: the others are locked while the

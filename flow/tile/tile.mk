@@ -28,7 +28,8 @@ tile-grt: $(TILE_BUILD)/5_1_grt.odb
 tile-route: $(TILE_BUILD)/5_2_route.odb
 tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
-tile-abstract: $(TILE_BUILD)/cse_tile.lef $(TILE_BUILD)/cse_tile_ss.lib $(TILE_BUILD)/cse_tile_tt.lib $(TILE_BUILD)/cse_tile_ff.lib
+tile-abstract: $(TILE_BUILD)/cse_tile.lef $(TILE_BUILD)/cse_tile_ss.lib $(TILE_BUILD)/cse_tile_tt.lib $(TILE_BUILD)/cse_tile_ff.lib \
+  $(TILE_BUILD)/cse_tile_ff_hold.lib
 
 # Synthesis
 $(TILE_BUILD)/1_synth.v: $(TILE_RTL) flow/tile/config.mk flow/tile/dont_use.mk constraints/cse_tile_func.sdc
@@ -85,6 +86,11 @@ $(TILE_BUILD)/cse_tile_tt.lib: $(TILE_VIEW_DB) flow/tile/abstract.tcl constraint
 
 $(TILE_BUILD)/cse_tile_ff.lib: $(TILE_VIEW_DB) flow/tile/abstract.tcl constraints/cse_tile_func.sdc $(TILE_TCL)
 	set -o pipefail; TILE_VIEW_DB=$(TILE_VIEW_DB) TILE_CORNER=FF $(TILE_OPENROAD) flow/tile/abstract.tcl 2>&1 | tee $(TILE_BUILD)/logs/4_abstract_ff.log
+
+# Hold view: the fast view with each output at its earliest arrival
+$(TILE_BUILD)/cse_tile_ff_hold.lib: $(TILE_BUILD)/cse_tile_ff.lib $(TILE_VIEW_DB) flow/tile/hold_view.tcl \
+  constraints/cse_tile_func.sdc $(TILE_TCL)
+	set -o pipefail; TILE_VIEW_DB=$(TILE_VIEW_DB) $(TILE_OPENROAD) flow/tile/hold_view.tcl 2>&1 | tee $(TILE_BUILD)/logs/4_abstract_ff_hold.log
 
 # Floorplan and scan targets on the placed tile
 tile-check: $(TILE_BUILD)/3_place.odb

@@ -105,7 +105,7 @@ $(TOP_BUILD)/reports/clock_slew_tt.txt: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/
 	set -o pipefail; LEVEL=top $(TOP_OPENROAD) flow/common/clock_slew.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_clock_slew.log
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(TOP_BUILD)/reports/clock_slew_tt.txt \
-  flow/common/eco.tcl flow/common/fill.tcl $(TOP_ROUTE_TCL)
+  build/tile/cse_tile_ff_hold.lib flow/common/eco.tcl flow/common/fill.tcl $(TOP_ROUTE_TCL)
 	set -o pipefail; rm -f $(TOP_BUILD)/5_3_eco_r*.odb $(TOP_BUILD)/5_3_eco_r*.spef $(TOP_BUILD)/logs/5_3_eco.log; \
 	for round in 1 2 3; do \
 	  ECO_ROUND=$$round LEVEL=top $(TOP_OPENROAD) flow/common/eco.tcl 2>&1 | tee -a $(TOP_BUILD)/logs/5_3_eco.log || exit 1; \
