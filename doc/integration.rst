@@ -107,7 +107,7 @@ VSS    0.119% (0.83 mV)       0.791% (5.54 mV)           0.91% (6.37 mV)
 =====  =====================  =========================  ========================
 
 The tile figures are from tile-20 (equal to tile-18's) and the top figures
-from top-22, with every tile at the 10.91 mW of the tile's own workload run.
+from top-23, with every tile at the 10.91 mW of the tile's own workload run.
 The sum adds the worst point of each level, so it is an upper bound. The
 top's worst ``VDD`` point is on a clock buffer of the registers' tree in
 the spine (x = 99.1, y = 146.6 um), and its worst ``VSS`` point on that
@@ -149,8 +149,8 @@ own, with a buffer at each tile's clock pin.
 ================  ==========  ==========  ==========  ======
 clock             SS          TT          FF          run
 ================  ==========  ==========  ==========  ======
-``core_clk``      572 ps      429 ps      346 ps      top-22
-``fab_clk``       146 ps      108 ps      87 ps       top-22
+``core_clk``      573 ps      430 ps      347 ps      top-23
+``fab_clk``       146 ps      108 ps      87 ps       top-23
 ================  ==========  ==========  ==========  ======
 
 Resets
@@ -249,8 +249,8 @@ The lengths are those of the chain files of tile-20 and top-22, where a tile
 chain counts four times. Each tile chain is walked clock leaf by clock leaf
 (``runs/tile-18.rst``), which changes the order of its flops but not their
 number. ``make check-scan`` walked every chain in the routed netlists and
-then shifted patterns through all 17 (44,900 flops, tile-20 and top-22,
-tree of commit ce984be). It found the order of the chain files, a lockup latch after
+then shifted patterns through all 17 (44,900 flops, tile-20 and top-23,
+tree of commit e94c933). It found the order of the chain files, a lockup latch after
 every tile, and these lengths and inversions. A load of the longest chain
 takes 2,787 cycles, 13.9 us at 200 MHz.
 
@@ -290,8 +290,8 @@ to all eight instances.
 
 ``make check-handoff`` compares every port arc of each Liberty with the same
 arc timed flat on the hand-off netlists and SPEF, and passes when they agree
-within 5 ps. On the views of run top-22 (written by ``make handoff`` from
-the databases of commit ce984be) every arc agreed within 0.6 ps. The worst
+within 5 ps. On the views of run top-23 (written by ``make handoff`` from
+the databases of commit e94c933) every arc agreed within 0.6 ps. The worst
 arcs, taken from the flat timing:
 
 ============  ===============  =========  =========
@@ -319,11 +319,11 @@ arc in either view.
 Status
 ------
 
-The last whole sign-off runs were tile-20 and top-22 (tree of commit
-ce984be, RTL of commit c1381a5). The tile ended SIGNOFF OPEN and passes
-every check but the mutant bar. The top's release run passes 29 checks,
-among them setup and hold at every corner (+15.61 ps at SS, +5.08 ps at
-FF), clock slew (50.0 ps at TT against 60 ps), port skew (10.9 ps at SS
+The last whole sign-off runs were tile-20 and top-23 (tree of commit
+e94c933, RTL of commit c1381a5). The tile ended SIGNOFF OPEN and passes
+every check but the mutant bar. The top's recorded run passes 28 checks,
+among them setup and hold at every corner (+14.40 ps at SS, +0.87 ps at
+FF), clock slew (52.1 ps at TT against 60 ps), port skew (10.9 ps at SS
 against 47.2 ps), data slew (288.9 ps at SS against 320 ps), routing with no
 router violation, DRC (0 on the windows that sign-off reads, with the
 stock-class markers not judged), LVS, the IR drop above, crossings, ``rtl``
@@ -334,19 +334,22 @@ What stays open:
 item                                                        figure                                   run
 ==========================================================  =======================================  =======
 tile mutants                                                25 of 30 caught against 26               tile-20
-levels (the top judged with its tiles)                      open while the tile is OPEN              top-22
-flat timing, hold at FF                                     -0.5 ps on 3 paths out of tile 5         top-22
+levels (the top judged with its tiles)                      open while the tile is OPEN              top-23
 ==========================================================  =======================================  =======
 
-The flat hold miss lies on paths from tile 5's candidate FIFO into
-``u_cand_arb``, where the top's own run with the tile's FF view reads
-+6.63 ps. The integrator's flat analysis should take the tile's netlist and
-parasitics, not its Liberty view, on these paths.
+The top is timed at FF with a hold view of the tile, in which each output
+switches at its earliest arrival and each input carries its derated hold
+margin. Flat timing of both routed netlists with their parasitics
+(``make check-flat-timing``, top-23 with tile-20) meets setup at SS by
++11.2 ps and hold at FF by +2.8 ps in both modes. The hand-off's Liberty
+views of the engine come from ``write_timing_model`` and give each output
+its latest arrival, so the modem should check hold at the engine's ports
+with the hand-off netlists and SPEF.
 
 LVS traces the metal and vias to the cells' pins, since ASAP7 has no LVS
 deck. The testbench checks the combiner and AFC results against the
 reference model bit for bit, and all 24 of its gate-level runs pass on the
-routed netlists (``gatesim``, top-22). The top's own cells are twice the
+routed netlists (``gatesim``, top-23). The top's own cells are twice the
 first estimate (see the specification under *Cells and flops*). Its clock
 tree is balanced by register group (``runs/top-19.rst``), with 197 small
 delay buffers in front of early groups (top-22) and one chain of six for the tiles'

@@ -10,7 +10,7 @@ partial at most 30%. The same layouts give the clock-gating share (at least
 90% of flops behind a gate) and the SLVT share (at most 28% of cells).
 
 All figures rest on the routed tile of run tile-20 (equal to tile-18) and the
-routed top of run top-22 after its ECO.
+routed top of run top-23 after its ECO.
 Each figure appears once, in the tables, so that a rebuilt layout changes
 one place.
 
@@ -21,9 +21,9 @@ Measurement
 item                   value
 =====================  ===========================================================
 command                ``make check-power POWER_STAGE=routed``, tree of commit
-                       ce984be
+                       e94c933
 netlists, parasitics   ``layout/final.v`` and ``parasitics/TT.spef`` written by the
-                       sign-off runs of tile-20 and top-22
+                       sign-off runs of tile-20 and top-23
 corner                 TT, 0.70 V, 25 C, ``core_clk`` 0.943 ns, ``fab_clk`` 2.0 ns
 activity               gate-level run of the top netlist with the tile netlist in
                        all eight places, SAIF over the window, seed 1
@@ -55,8 +55,8 @@ Results
 load        engine      top       tiles     clock network  share of full    limit
 ==========  ==========  ========  ========  =============  ===============  ========
 full        91.40 mW    5.07 mW   86.33 mW  22.42 mW       100%
-partial     18.47 mW    4.31 mW   14.17 mW  6.99 mW        20.2%            30%
-idle        5.93 mW     2.88 mW   3.05 mW   4.06 mW        6.5%             15%
+partial     18.48 mW    4.31 mW   14.17 mW  6.99 mW        20.2%            30%
+idle        5.93 mW     2.88 mW   3.05 mW   4.07 mW        6.5%             15%
 ==========  ==========  ========  ========  =============  ===============  ========
 
 Both ratios pass. Leakage at TT is 0.45 to 0.56 mW, depending on the load's
@@ -94,14 +94,14 @@ Clock gating
 ------------
 
 ``make check-gating`` counts the flops with a clock gate between them and
-the clock port, on the routed netlists (tree of commit ce984be).
+the clock port, on the routed netlists (tree of commit e94c933).
 
 ==================  =======  =======  =======  ======  =============
 level               flops    gated    ungated  share   layout
 ==================  =======  =======  =======  ======  =============
 tile                4,722    4,640    82       98.3%   tile-20
-top                 7,124    6,808    316      95.6%   top-22
-engine (8 tiles)    44,900   43,928   972      97.8%   tile-20, top-22
+top                 7,124    6,808    316      95.6%   top-23
+engine (8 tiles)    44,900   43,928   972      97.8%   tile-20, top-23
 ==================  =======  =======  =======  ======  =============
 
 The tile's 82 ungated flops are the ``cfg_`` port registers and
@@ -116,14 +116,14 @@ SLVT share
 ----------
 
 ``make check-slvt`` counts the standard cells of each Vt on the routed
-netlists, leaving out taps, fill and decaps (tree of commit ce984be).
+netlists, leaving out taps, fill and decaps (tree of commit e94c933).
 
 ==================  =======  =======  =====  ======  ===============
 level               cells    LVT      SLVT   share   layout
 ==================  =======  =======  =====  ======  ===============
 tile                32,241   31,920   321    1.0%    tile-20
-top                 39,248   38,937   311    0.8%    top-22
-engine (8 tiles)    297,176  294,297  2,879  1.0%    tile-20, top-22
+top                 39,410   39,099   311    0.8%    top-23
+engine (8 tiles)    297,338  294,459  2,879  1.0%    tile-20, top-23
 ==================  =======  =======  =====  ======  ===============
 
 Both levels are synthesized on LVT alone, so every SLVT cell comes from

@@ -1001,12 +1001,12 @@ fill and decaps.
 level                  plan      synthesis     placed and routed   run
 =====================  ========  ============  ==================  ==============
 tile                   26,000    31,078        32,241              tile-20
-top, own cells         16,000    33,048        39,248              top-22
-engine                 224,000   281,672       297,176             tile-20, top-22
+top, own cells         16,000    33,048        39,410              top-23
+engine                 224,000   281,672       297,338             tile-20, top-23
 =====================  ========  ============  ==================  ==============
 
 The routed tile adds 627 hold buffers, most of them on scan inputs. The
-routed top adds 6,200 cells to its synthesis: 5,091 hold buffers, the clock
+routed top adds 6,362 cells to its synthesis: 5,253 hold buffers, the clock
 tree with its 197 balancing buffers, and repair buffers, while placement
 first removes the synthesis buffers and sizes its own. The
 64 scan lockup latches are in the RTL from top-14 on, so synthesis counts

@@ -107,3 +107,6 @@ top-22,top,signoff,15.61,0,5.08,,0,83931,"signoff run --record: SIGNOFF FAIL, 27
 tile-20,tile,signoff,11.15,0,2.84,,0,7490.2,"signoff run on c1381a5, layout of tile-20 kept: SIGNOFF OPEN, 27 pass, mutants 25 of 30 (bar 26)"
 tile-20,tile,release,11.15,0,2.84,,0,7490.2,"signoff run --release on ce984be: SIGNOFF FAIL, 27 groups pass, mutants 25 of 30 (bar 26)"
 top-22,top,release,15.61,0,5.08,,0,83931,"signoff run --release on ce984be, machine unloaded: SIGNOFF FAIL, 29 groups pass (rtl and record among them: rtl 7 of 7 at -C 3000, 2,400 s), levels fails because the tile is not signed off"
+tile-20,tile,signoff,11.15,0,2.84,,0,7490.2,"signoff run again beside top-23 on the layout of tile-20: SIGNOFF OPEN, 27 pass, mutants 25 of 30 (bar 26), figures unchanged"
+top-23,top,eco,14.40,0,0.87,,0,,"ECO against the tile's hold view, from round 1 on top-22's routed database: 3 rounds, 268 + 34 + 16 cells, 511 + 68 + 31 nets, 8 delay cells where the repair left a path alone; hold -5.16 ps before; 5,253 hold cells routed"
+top-23,top,signoff,14.40,0,0.87,,0,83931,"signoff run --record: SIGNOFF OPEN, 28 pass, levels open; hold on the tile's hold view; cell area 5,723.2 um2, wire 273,404 um; flat timing setup +11.2 ps, hold +2.8 ps (PASS)"

@@ -17,16 +17,16 @@ cse_tile,wire_length_um,162011
 cse_top,bench_position_cycles,116
 cse_top,bench_power_end_ns,46387
 cse_top,bench_power_start_ns,3008
-cse_top,cell_area_um2,5707.05
+cse_top,cell_area_um2,5723.23
 cse_top,core_area_um2,83931.3
 cse_top,die_area_um2,83931.3
 cse_top,excepted_endpoints,1878
 cse_top,exceptions,26
-cse_top,hold_slack_ns,0.005076
+cse_top,hold_slack_ns,0.000874
 cse_top,max_delays_ns,3.886
 cse_top,period_ns,0.943
-cse_top,power_mw,112.193
-cse_top,setup_slack_ns,0.01561
+cse_top,power_mw,112.198
+cse_top,setup_slack_ns,0.014397
 cse_top,synth_cells,33048
 cse_top,timed_endpoints,30778
-cse_top,wire_length_um,271632
+cse_top,wire_length_um,273404

@@ -14,49 +14,50 @@ and everything visible at the ports in [doc/interface.rst](doc/interface.rst).
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS from
-`make`. The last whole sign-off runs are tile-20 and top-22, on the tree of
-commit ce984be, which is also the tree of release 1.4. The RTL is that of
-commit c1381a5, which decides by queue order whether an enable was written
-before the last fabric reset (`runs/top-22.rst`). The top was rebuilt from
-synthesis for it, and the tile, whose RTL and scripts did not change, kept
-its layout of tile-20.
+`make`. The last whole sign-off runs are tile-20 and top-23, on the tree of
+commit e94c933. The RTL is that of commit c1381a5, which decides by queue
+order whether an enable was written before the last fabric reset
+(`runs/top-22.rst`). top-23 is the routed top of top-22 with its timing ECO
+run again from the first round against the tile's hold view at FF, which
+gives each tile output its earliest arrival and each tile input its derated
+hold margin (`runs/top-23.rst`). The tile, whose RTL and scripts did not
+change, keeps its layout of tile-20.
 
-* `cse_tile`: SIGNOFF OPEN (run tile-20). Every check passes except the
+* `cse_tile`: SIGNOFF OPEN (layout of tile-20, run again with the tile's
+  files as they stand at commit e94c933). Every check passes except the
   mutant bar, 25 of 30 caught against 26.
-* `cse_top`: the release run on top-22 ends SIGNOFF FAIL with 29 checks
-  passing and only `levels` failing, because the tile is not signed off.
-  It passes setup (+15.61 ps at SS), hold (+5.08 ps at FF), clock slew and
-  port skew, the comparisons with the RTL (`rtl`) and with synthesis
-  (`equiv`), crossings, DRC, LVS, IR drop, routing, the testbench on RTL
-  and netlists, coverage and the mutants (27 of 30). The recorded run on
-  the same tree and layout failed `rtl` while the machine was overloaded
-  (see the open items).
-* Own checks on tile-20 and top-22: scan shift through all 17 chains, clock
-  gating, SLVT share, broadcast latency, the clock skew by register group,
-  the hand-off port arcs and the power ratios pass. Flat timing misses hold
-  at FF by 0.5 ps on three paths out of tile 5's candidate FIFO.
+* `cse_top`: the recorded run on top-23 ends SIGNOFF OPEN with 28 checks
+  passing and only `levels` open, because the tile is not signed off. It
+  passes setup (+14.40 ps at SS), hold with the tile's hold view (+0.87 ps
+  at FF), clock slew and port skew, `rtl` and `equiv`, crossings, DRC, LVS,
+  IR drop, routing, the testbench on RTL and netlists, coverage and the
+  mutants (27 of 30). No `--release` run was made on this layout.
+* Own checks on tile-20 and top-23: scan shift through all 17 chains, clock
+  gating, SLVT share, broadcast latency, flat timing across the hierarchy,
+  the clock skew by register group, the hand-off port arcs and the power
+  ratios pass.
 
 ### Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup at SS, 0.63 V, 100 C | slack >= 0 at 0.943 ns | tile +11.15 ps, top +15.61 ps | tile-20, top-22, ce984be |
-| core clock hold at FF | slack >= 0 | tile +2.84 ps, top +5.08 ps (flat timing -0.5 ps) | tile-20, top-22, ce984be |
-| fabric clock and scan shift (500 MHz, 200 MHz) | slack >= 0 | every setup and hold check met | top-22, ce984be |
-| port skew at the core port registers, SS | 47.2 ps | 10.9 ps (top), 15.3 ps (tile) | top-22, tile-20, ce984be |
-| clock slew at TT | 60 ps | tile 36.9 ps, top 50.0 ps | tile-20, top-22, ce984be |
-| data slew at SS | 320 ps | top 288.9 ps | top-22, ce984be |
-| static IR drop per rail (tile 0.5%, top 1.5%) | 2% | VDD 0.127% + 0.804%, VSS 0.119% + 0.791% | tile-20, top-22, ce984be |
-| SLVT share | 28% | 1.0% of the engine's cells | `make checks` on top-22, ce984be |
-| clock gating | 90% of flops | 97.8% of the engine's flops | `make checks` on top-22, ce984be |
-| broadcast latency | 7 cycles in every tile | 7 in all 8 tiles | `make checks` on top-22, ce984be |
-| idle power | 15% of full load | 6.5% (5.93 of 91.40 mW) | `make check-power` on top-22, ce984be |
-| partial-load power | 30% of full load | 20.2% (18.47 mW) | `make check-power` on top-22, ce984be |
-| throughput at 7.68 Msps | 138 cycles a position | 116 cycles (engine and tile benches) | top-22, tile-20 |
-| plain channels between tiles | 10 um | 5.01 um | top-22 |
+| core clock setup at SS, 0.63 V, 100 C | slack >= 0 at 0.943 ns | tile +11.15 ps, top +14.40 ps, flat +11.2 ps | tile-20, top-23 |
+| core clock hold at FF | slack >= 0 | tile +2.84 ps, top +0.87 ps (tile hold view), flat +2.8 ps | tile-20, top-23 |
+| fabric clock and scan shift (500 MHz, 200 MHz) | slack >= 0 | every setup and hold check met | top-23 |
+| port skew at the core port registers, SS | 47.2 ps | 10.9 ps (top), 15.3 ps (tile) | top-23, tile-20 |
+| clock slew at TT | 60 ps | tile 36.9 ps, top 52.1 ps | tile-20, top-23 |
+| data slew at SS | 320 ps | top 288.9 ps | top-23 |
+| static IR drop per rail (tile 0.5%, top 1.5%) | 2% | VDD 0.127% + 0.804%, VSS 0.119% + 0.791% | tile-20, top-23 |
+| SLVT share | 28% | 1.0% of the engine's cells | `make checks` on top-23 |
+| clock gating | 90% of flops | 97.8% of the engine's flops | `make checks` on top-23 |
+| broadcast latency | 7 cycles in every tile | 7 in all 8 tiles | `make checks` on top-23 |
+| idle power | 15% of full load | 6.5% (5.93 of 91.40 mW) | `make check-power` on top-23 |
+| partial-load power | 30% of full load | 20.2% (18.48 mW) | `make check-power` on top-23 |
+| throughput at 7.68 Msps | 138 cycles a position | 116 cycles (engine and tile benches) | top-23, tile-20 |
+| plain channels between tiles | 10 um | 5.01 um | top-22 floorplan, kept in top-23 |
 | tile starting utilization | 62% | 62% at the floorplan | tile-20 |
 | cells | 26,000 a tile, 16,000 in the top (estimates) | 31,078 and 33,048 after synthesis | tile-20, top-22 |
-| combiner and AFC results against the model | bit for bit | 24 of 24 gate-level runs pass | top-22, ce984be |
+| combiner and AFC results against the model | bit for bit | 24 of 24 gate-level runs pass | top-23 |
 
 Power is standard-cell power at TT on routed parasitics; leakage at SS, TT
 and FF is in `doc/power.rst`. The SRAMs have only a typical timing view, so
@@ -89,43 +90,47 @@ mutants ran again after each change.
 * Tile mutants: 25 of 30 caught against 26, by the tile's own testbench,
   which compares every candidate beat with the model (run mutants-15). None
   of the five survivors changes what the tile's ports show under inputs
-  that the interface allows. This row and flat timing are the two in
-  `signoff/pending`.
+  that the interface allows. This row is the only one in `signoff/pending`.
 * `levels`: the top is judged with its tile, so it stays open while the
-  tile's mutant bar is missed (top-22).
-* `rtl` in the recorded run of top-22 left 818 of 7,195 registers
-  unmatched, beginning at registers that synthesis merged (`tile_rst_n`,
-  the top bits of the link FIFOs' Gray pointers). That run shared the
-  machine with the own checks and a CI run (17 to 18 jobs on 15 cores), and
-  its proofs had reached only a conflict limit of 100 when the group ended
-  after 3,903 s. The release run on the same tree and layout, on an
-  unloaded machine, proved them at a limit of 3,000 and passed `rtl` (7 of
-  7 items, 2,400 s), with 28 registers left to its random runs. A sign-off
-  run needs the machine to itself.
-* Flat timing across the hierarchy (`make check-flat-timing`, top-22 with
-  tile-20) misses hold at FF by 0.5 ps on three paths from tile 5's
-  candidate FIFO into `u_cand_arb`, where the top's own sign-off reads
-  +6.63 ps. The tile's FF view hides 7.1 ps there, more than the ECO's 6 ps
-  hold margin covers. Flat setup at SS is +11.2 ps. The ECO has no input
-  from flat timing yet, so the miss was not mended on the routed top.
-* The top's ECO needed two rounds in top-22: the first (150 cells) mended
-  the routed top's hold misses in its own estimate, but once routed and
-  extracted a scan input read -2.44 ps, and the second (6 cells) ended at
-  +6.15 ps.
+  tile's mutant bar is missed (top-23).
+* The tile's hold view (`flow/tile/hold_view.tcl`) is read by the top's
+  ECO and by sign-off at FF. The stages before the ECO still read the FF
+  view as `write_timing_model` writes it, which gives each tile output its
+  latest arrival and each input a hold margin without the derates, so they
+  leave the tile-boundary hold repair to the ECO (404 endpoints under the
+  margin in top-23). Moving them to the hold view needs a new run from the
+  tree stage.
+* The ECO's third round ended at +0.87 ps of hold on the hold view, under
+  its 6 ps margin, which the make rule accepts in the last round. Flat
+  timing reads the same endpoint (tile 3's `cand_data[34]` into
+  `u_cand_arb`) at +3.1 ps. Each round's misses were on tile outputs that
+  feed the four entries of `u_cand_arb`, where a delay cell on one entry
+  speeds up the other three (`runs/top-23.rst`).
+* The slow view's input setup margins are written without the derates
+  too, so the top's own timing reads setup into a tile more optimistically
+  than flat timing. Flat setup into the tiles is +469 ps at SS, so no path
+  is near its limit, and no setup view was corrected.
+* The engine's own FF view in the hand-off (`cse_top_ff.lib`) is written
+  by the same command, with each output at its latest arrival.
+* The top's clock slew at TT rose from 50.0 ps (top-22) to 52.1 ps, at
+  the lockup latch `g_scan[25]`, after the ECO. Its only clock change is
+  the buffer that its first round puts in front of three sinks of a pad
+  net, as in top-22. The cause was not traced.
 * The tree stage's setup repair stopped at -22.54 ps on the path from the
   history's write state through the parser's `rx_ready` into `u_link_rx`'s
   read pointer (top-21: +9.14 ps). Global route met setup after its repair
-  and the routed top has +15.61 ps.
+  and the routed top has +14.40 ps (top-23).
 * The registers behind the combiner's compare gate, 65 to 70 ps late in
   top-21, are within the other groups in top-22 (604.8 ps at SS at the tree
   stage against 592.7 to 631.3 ps), and no pair's skew changes by more than
   25.6 ps from SS to FF at the tree stage or 32.1 ps routed (one pair over
-  30 ps, the refiner's adopt and format gates). Why top-21 differed was not
-  traced.
+  30 ps, the refiner's adopt and format gates; the same 32.1 ps routed in
+  top-23). Why top-21 differed was not traced.
 * Repeatability: the global-route stage repeats exactly from the same tree
   database, and the mirroring step runs in a session of its own and repeats
   (`runs/top-19.rst`). The top after placement was built once for this RTL
-  (top-22), so the README's top figures rest on one run of the flow.
+  (top-22), and its ECO once with the scripts of commit e94c933 (top-23), so
+  the README's top figures rest on one run of the flow.
 * The top has twice its planned cells (the candidate buffers and the
   refiner are the bulk).
 * The bench's `late_enable` run covers an enable 2^23 samples after
@@ -299,8 +304,8 @@ the LEF abstract are unchanged, and the port arcs are in
 | hand-off views | `make handoff` on the top-22 and tile-20 databases, `build/handoff/MANIFEST`; `make check-handoff` passed at SS and FF, every arc within 0.6 ps |
 
 Release 1.4 is **not signed off**: the tile's mutant bar and `levels` with
-it stay open as before, and flat timing misses hold by 0.5 ps (see the open
-items).
+it stay open as before, and flat timing missed hold by 0.5 ps, which
+release 1.5 mends.
 
 | figure | release 1.3 (tile-20, top-21) | release 1.4 (tile-20, top-22) |
 |---|---|---|
@@ -318,6 +323,37 @@ items).
 | top hold cells (routed) | 5,814 | 5,091 |
 | engine power full, partial, idle (TT) | 91.42, 18.46, 5.95 mW | 91.40, 18.47, 5.93 mW |
 | engine leakage at SS, TT, FF | 4.301, 0.452, 0.249 mW | 4.286, 0.450, 0.248 mW |
+
+### Release 1.5
+
+Release 1.5 hands over the views of tile-20 and top-23, with the RTL of
+commit c1381a5 and function unchanged from release 1.4. The top's timing
+ECO now reads a hold view of the tile at FF and was run again on the routed
+top of top-22, where it inserts 182 hold cells, and hold is met in flat timing
+across the hierarchy. The outline, the pins and the LEF abstract are
+unchanged.
+
+| item | value |
+|---|---|
+| commit | e94c933 (the tree of both recorded runs and of every figure above) |
+| `signoff run signoff/cse_tile.toml` | SIGNOFF OPEN: 27 checks pass, `mutants` open at 25 of 30 against 26 |
+| `signoff run signoff/cse_top.toml --record` | SIGNOFF OPEN: 28 checks pass (`rtl` among them), `levels` open because the tile is not signed off |
+| hand-off views | `make handoff` on the top-23 and tile-20 databases, `build/handoff/MANIFEST`; `make check-handoff` passed at SS and FF, every arc within 0.6 ps |
+
+Release 1.5 is **not signed off**: the tile's mutant bar and `levels` with
+it stay open. No `--release` run was made on this layout.
+
+| figure | release 1.4 (tile-20, top-22) | release 1.5 (tile-20, top-23) |
+|---|---|---|
+| tile view at the top's ECO and sign-off, FF | FF view | hold view |
+| ECO on the routed top | 156 cells, 299 nets, two rounds | 318 cells, 610 nets, three rounds |
+| top setup at SS, signed off | +15.61 ps | +14.40 ps |
+| top hold at FF, signed off | +5.08 ps (FF view) | +0.87 ps (hold view) |
+| flat timing, setup at SS and hold at FF | +11.2, -0.5 ps | +11.2, +2.8 ps |
+| top clock slew at TT | 50.0 ps | 52.1 ps |
+| top cell area, wire length | 5,707.0 um2, 271,632 um | 5,723.2 um2, 273,404 um |
+| top hold cells (routed) | 5,091 | 5,253 |
+| engine power full, partial, idle (TT) | 91.40, 18.47, 5.93 mW | 91.40, 18.48, 5.93 mW |
 
 ## Layout of the repository
 
@@ -348,7 +384,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 make ci               # the test command: cases, model tests, reset runs, sign-off groups with coverage and mutants, flow to placement
 make signoff          # every level to GDS, the whole sign-off of each level, the own checks and the hand-off views
 make tile-gds         # the tile from synthesis to GDS (build/tile/)
-make tile-abstract    # LEF and Liberty views of the tile, one corner a session
+make tile-abstract    # LEF and Liberty views of the tile, one corner a session, and its hold view at FF
 make top-gds          # the top from synthesis to GDS, with the tile (build/top/)
 make top-eco          # timing ECO on the routed top (in the chain to GDS)
 make bench-tile       # the tile's own testbench, every case in tests/cases/tile
