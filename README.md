@@ -335,7 +335,7 @@ unchanged.
 
 | item | value |
 |---|---|
-| commit | e94c933 (the tree of both recorded runs and of every figure above) |
+| commit | e94c933 (the tree of both sign-off runs and of every figure above) |
 | `signoff run signoff/cse_tile.toml` | SIGNOFF OPEN: 27 checks pass, `mutants` open at 25 of 30 against 26 |
 | `signoff run signoff/cse_top.toml --record` | SIGNOFF OPEN: 28 checks pass (`rtl` among them), `levels` open because the tile is not signed off |
 | hand-off views | `make handoff` on the top-23 and tile-20 databases, `build/handoff/MANIFEST`; `make check-handoff` passed at SS and FF, every arc within 0.6 ps |
